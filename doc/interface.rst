@@ -1,0 +1,412 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of ``cire``, fully enough to
+build a testbench from. The arithmetic that produces the image is in the specification
+(section Arithmetic). Numbers are decimal unless written as hexadecimal (``0x``).
+
+Ports
+-----
+
+Every output is driven from a register. Every input lands in a register, except
+``img_ready`` and the AHB-Lite address-phase controls, which pass one level of logic into
+the enable or D input of an edge register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 125 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 50 MHz, asynchronous to ``clk_core``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB-Lite reset, active low
+   * - ``evt_valid``
+     - in
+     - 1
+     - clk_core
+     - event beat offered
+   * - ``evt_ready``
+     - out
+     - 1
+     - clk_core
+     - event beat taken when both are high
+   * - ``evt_data``
+     - in
+     - 96
+     - clk_core
+     - one cone, see Event link
+   * - ``img_valid``
+     - out
+     - 1
+     - clk_core
+     - image beat offered
+   * - ``img_ready``
+     - in
+     - 1
+     - clk_core
+     - image beat taken when both are high
+   * - ``img_last``
+     - out
+     - 1
+     - clk_core
+     - final beat of a result
+   * - ``img_data``
+     - out
+     - 64
+     - clk_core
+     - header or four pixels, see Image link
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, high while a result is pending and enabled
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 in test; opens clock gates and bypasses reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in func
+     - scan shift enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - per chain
+     - scan chains; ``scan_out`` is driven low until the chains are stitched
+
+In functional use ``scan_mode`` and ``scan_en`` are held at 0.
+
+Event link
+----------
+
+One beat carries one cone. A beat is taken in a ``clk_core`` cycle in which ``evt_valid``
+and ``evt_ready`` are both high. ``evt_ready`` is low while ``core_rst_n`` is asserted
+and until the frame clear after reset has finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - ``[19:0]``
+     - axis x (``a_x``)
+     - signed, 18 fraction bits
+   * - ``[39:20]``
+     - axis y (``a_y``)
+     - signed, 18 fraction bits
+   * - ``[59:40]``
+     - axis z (``a_z``)
+     - signed, 18 fraction bits
+   * - ``[79:60]``
+     - cosine of the cone half-angle (``cos_half``)
+     - signed, 18 fraction bits
+   * - ``[95:80]``
+     - angular width (``width``)
+     - unsigned, 18 fraction bits; 0 is taken as 1
+
+The axis is expected to be a unit vector, but the block does not check it.
+
+Image link
+----------
+
+A result is 1,025 beats: one header beat, then 1,024 pixel beats. A beat is taken in a
+cycle in which ``img_valid`` and ``img_ready`` are both high. ``img_data`` and
+``img_last`` hold while ``img_valid`` is high and ``img_ready`` is low. ``img_last`` is
+high on the final pixel beat only.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[15:0]``
+     - ratio saturation count of this result (saturates at 65,535)
+   * - ``[31:16]``
+     - iteration count used
+   * - ``[47:32]``
+     - estimate exponent ``x_e`` (two's complement)
+   * - ``[63:48]``
+     - frame number (the value of FRAME_NUMBER when the frame was closed)
+
+Pixel beat ``n`` (``n`` = 0 to 1,023) holds the estimate mantissas of pixels ``4n`` to
+``4n+3``, pixel ``4n+k`` in bits ``[16k+15:16k]``. Pixel ``p`` lies in row ``p / 64`` and
+column ``p mod 64``. The value of a pixel is its mantissa times ``2^x_e``.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit word accesses. Each core-side access crosses to ``clk_core`` and
+back, so it ends after several wait states (``ahb_hreadyout`` low in its data phase). The
+IRQ register lives in ``hclk`` and answers with no wait state. An ERROR response takes
+two cycles, as the protocol asks. IDLE and BUSY transfers get an OKAY response with no
+wait state.
+
+An access ends with ERROR when:
+
+* ``ahb_hsize`` is not 2 (word) or ``ahb_haddr[1:0]`` is not 0;
+* the address is not in the register map;
+* it writes a read-only register;
+* it reaches a core-side register while the core is in reset, as seen from ``hclk``
+  (see Resets).
+
+A refused write has no effect. A read that ends with ERROR returns 0.
+
+Register map
+------------
+
+Registers not named here read 0 in their unused bits, and writes to those bits are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x4349_0108``
+     - ``[7:0]`` lane count (LANES), ``[15:8]`` version 1, ``[31:16]`` ``0x4349``
+   * - ``0x004``
+     - CONTROL
+     - WO
+     -
+     - write 1 to bit 0 to close the counting frame (CLOSE); reads 0
+   * - ``0x008``
+     - STATUS
+     - RO, W1C
+     - 0
+     - see STATUS bits
+   * - ``0x00C``
+     - CONFIG
+     - RW
+     - 0
+     - ``[3:0]`` kernel size ``K`` (1 to 15), ``[15:8]`` iteration count (1 to 255)
+   * - ``0x010``
+     - IRQ
+     - RW, W1C
+     - 0
+     - ``[0]`` result pending (write 1 to clear), ``[1]`` interrupt enable; lives in ``hclk``
+   * - ``0x014``
+     - FRAME_NUMBER
+     - RO
+     - 0
+     - ``[15:0]`` number of frames closed since reset
+   * - ``0x018``
+     - FRAME_EVENTS
+     - RO
+     - 0
+     - events that went into the last closed frame
+   * - ``0x01C``
+     - FRAME_SUM_LO
+     - RO
+     - 0
+     - ``[31:0]`` of the last closed frame's pixel sum ``F_sum`` (44 bits)
+   * - ``0x020``
+     - FRAME_SUM_HI
+     - RO
+     - 0
+     - ``[11:0]`` hold ``F_sum[43:32]``
+   * - ``0x024``
+     - FRAME_MAX
+     - RO
+     - 0
+     - largest pixel ``F_max`` of the last closed frame
+   * - ``0x028``
+     - SAT_COUNT
+     - RO
+     - 0
+     - ``[15:0]`` ratio saturation count of the last result
+   * - ``0x02C``
+     - EVENT_COUNT
+     - RO
+     - 0
+     - events taken since reset (wraps at ``2^32``)
+   * - ``0x030``
+     - RESULT_COUNT
+     - RO
+     - 0
+     - ``[15:0]`` results sent since reset
+   * - ``0x100`` + 4r
+     - ROW[r]
+     - WO
+     - 0
+     - ``[15:0]`` cos of row elevation, ``[31:16]`` sin of row elevation; r = 0 to 63
+   * - ``0x200`` + 4c
+     - COL[c]
+     - WO
+     - 0
+     - ``[15:0]`` sin of column azimuth, ``[31:16]`` cos of column azimuth; c = 0 to 63
+   * - ``0x300`` + 4i
+     - GAUSS[i]
+     - WO
+     - 0
+     - ``[15:0]`` weight for miss bin i; i = 0 to 31
+   * - ``0x400`` + 4a
+     - KERNEL[a]
+     - RW
+     - arbitrary
+     - ``[15:0]`` tap at row ``a[7:4]``, column ``a[3:0]``; a = 0 to 255
+
+The tables are write-only and read 0. They are flip-flops and reset to 0 with
+``core_rst_n``. The kernel is an SRAM: its contents are arbitrary after power-up and are
+kept through a core reset.
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - bit
+     - name
+     - description
+   * - 0
+     - ENGINE_BUSY
+     - from an accepted CLOSE until the result's last beat is taken and the closed frame is
+       cleared
+   * - 1
+     - COUNTING_B
+     - 1 while frame B counts, 0 while frame A counts
+   * - 2
+     - CLEARING
+     - the frame clear after reset is running
+   * - 8
+     - CLOSE_REFUSED_BUSY
+     - sticky: a CLOSE came while ENGINE_BUSY or CLEARING was set
+   * - 9
+     - CLOSE_REFUSED_CONFIG
+     - sticky: a CLOSE came with ``K`` or the iteration count at 0
+   * - 10
+     - KERNEL_REFUSED
+     - sticky: a kernel access came while ENGINE_BUSY was set
+   * - 11
+     - FRAME_SATURATED
+     - sticky: a frame pixel add saturated at ``2^32 - 1``
+   * - 12
+     - RATIO_SATURATED
+     - sticky: a ratio saturated at 65,535
+
+Bits 8 to 12 clear when written with 1. The live bits 0 to 2 ignore writes.
+
+Sequence
+--------
+
+Events are counted into one frame while the other is closed, deconvolved and cleared.
+After reset frame A counts. The host writes the tables, the kernel and CONFIG, and then
+CLOSE. A CLOSE is accepted when ENGINE_BUSY and CLEARING are both 0 and CONFIG holds a
+non-zero ``K`` and iteration count. Otherwise it is refused, with a STATUS flag, and
+nothing changes.
+
+An accepted CLOSE does the following:
+
+#. ``K`` and the iteration count are latched from CONFIG, and FRAME_NUMBER counts up.
+#. The event being rasterized, if any, completes into the closing frame. Every later event
+   goes into the other frame, which becomes the counting frame. FRAME_EVENTS,
+   FRAME_SUM and FRAME_MAX take the closed frame's figures.
+#. The kernel sums are formed from the ``K`` x ``K`` taps then in the kernel RAM.
+#. The closed frame is deconvolved for the latched iteration count, then cleared.
+#. The result is sent on the image link. When its last beat is taken, RESULT_COUNT and
+   SAT_COUNT update and the IRQ pending bit sets.
+#. ENGINE_BUSY falls once the result is sent and the clear has finished.
+
+Counting never stops for a deconvolution. An event is rasterized in 1,024 cycles, and
+events with ``evt_valid`` always high are taken every 1,024 cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two CLOSE writes in a row
+     - the first is accepted; the second finds ENGINE_BUSY and is refused
+   * - CLOSE while an event is being rasterized
+     - the event completes in the closing frame; FRAME_EVENTS counts it
+   * - CLOSE and an event taken in the same cycle
+     - the event goes into the closing frame if the CLOSE is seen first at the core, else
+       into the new frame; the order is free and FRAME_EVENTS tells which
+   * - kernel write or read while ENGINE_BUSY
+     - refused: a write is dropped, a read returns 0, KERNEL_REFUSED sets; the response is OKAY
+   * - CONFIG write while ENGINE_BUSY
+     - taken; the running deconvolution keeps its latched values
+   * - table write while events are being rasterized
+     - taken at once; an event in flight may use old values for some groups and new values
+       for the rest, so the host writes tables while no event is offered
+   * - table write during a deconvolution
+     - taken; the deconvolution does not use the tables
+   * - IRQ clear and a new result in the same ``hclk`` cycle
+     - the new result wins and the pending bit stays set
+   * - STATUS W1C and a flag setting in the same cycle
+     - the flag wins and stays set
+
+Resets
+------
+
+``core_rst_n`` and ``hresetn`` are asserted asynchronously and released synchronously to
+their own clocks. Each must be held low for at least 160 ns (8 ``hclk`` cycles,
+20 ``clk_core`` cycles) with both clocks running. Both may be asserted together or alone,
+in any order.
+
+Each domain sees the other's reset through a two-flop synchronizer, for assertion and
+release alike. While it sees the other domain in reset, it clears its end of the clock
+bridge on its own clock edge and takes no request, acknowledge or interrupt across it.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n`` alone
+     - All core state is cleared: frames, tables, CONFIG, STATUS, counters and the
+       engine. A deconvolution or result in progress is dropped; the image link ends the
+       result without ``img_last``. After release both frames are cleared (512 cycles,
+       CLEARING set), and ``evt_ready`` rises after that. An AHB access to a core-side
+       register that is waiting, or that starts while the ``hclk`` side sees the core in
+       reset, ends with ERROR. An access that starts within 4 ``hclk`` cycles after
+       release may end with ERROR or complete; if it completes, it has its full effect.
+       The IRQ register keeps its value and no interrupt is raised.
+   * - ``hresetn`` alone
+     - The AHB-Lite slave and the IRQ register are cleared, and ``irq`` falls. The core
+       keeps counting and deconvolving. A write that was crossing when ``hresetn`` fell
+       has its full effect or none. A result whose last beat is taken while the core sees
+       ``hclk`` in reset raises no interrupt. The first access after release is served
+       normally.
+   * - both
+     - as both rows above
