@@ -123,6 +123,17 @@ Error budget
 
 The reference model also runs the same iterations in floating point from the same frame
 and kernel (taps ``h * 2^-16``, no saturation) and reports the largest difference between
-the two results, relative to the floating-point image's maximum. The budget is 1% over
-the interior of the image and 2% over the border band of width ``c``, for frames whose
-``F_max`` is at least 4,096.
+the two results, relative to the floating-point image's maximum. We aim at 1% over the
+interior of the image and 2% over the border band of width ``c``.
+
+The exponent rules miss that aim in three known cases, which the model shows:
+
+* A kernel whose centre tap and one quadrant are zero gives ``Qmin = 0``. The first ratio
+  exponent is then about 16 bits too coarse, every first ratio is 0 and the result is
+  blank.
+* A kernel whose lightest quadrant is much smaller than ``S`` (an even kernel with a light
+  corner tap) leaves the first ratios with a few bits, and the second iteration
+  saturates. One such 2x2 kernel gives 20% interior error.
+* A sparse frame whose ratio maximum falls sharply between iterations keeps too coarse a
+  ratio exponent for one iteration, since the rule for ``n > 1`` moves it by the previous
+  maximum only. Three point events with ``K = 2`` give 2.4% interior error.

@@ -94,12 +94,12 @@ the enable or D input of an edge register.
      - in
      - 1
      - static
-     - 1 in test; opens clock gates and bypasses reset synchronizers
+     - 1 in test; takes each reset straight from its pin, bypassing the synchronizer
    * - ``scan_en``
      - in
      - 1
      - static in func
-     - scan shift enable
+     - scan shift enable; also the test enable of every clock gate, which it opens
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16
@@ -159,7 +159,7 @@ high on the final pixel beat only.
    * - ``[47:32]``
      - estimate exponent ``x_e`` (two's complement)
    * - ``[63:48]``
-     - frame number (the value of FRAME_NUMBER when the frame was closed)
+     - frame number (the value of FRAME_NUMBER after the CLOSE that closed the frame)
 
 Pixel beat ``n`` (``n`` = 0 to 1,023) holds the estimate mantissas of pixels ``4n`` to
 ``4n+3``, pixel ``4n+k`` in bits ``[16k+15:16k]``. Pixel ``p`` lies in row ``p / 64`` and
@@ -334,9 +334,11 @@ nothing changes.
 An accepted CLOSE does the following:
 
 #. ``K`` and the iteration count are latched from CONFIG, and FRAME_NUMBER counts up.
+   The result's header carries the new value, so the first frame is number 1.
 #. The event being rasterized, if any, completes into the closing frame. Every later event
-   goes into the other frame, which becomes the counting frame. FRAME_EVENTS,
-   FRAME_SUM and FRAME_MAX take the closed frame's figures.
+   goes into the other frame, which becomes the counting frame. COUNTING_B changes at
+   this swap, at most 1,100 ``clk_core`` cycles after the CLOSE reaches the core, and
+   FRAME_EVENTS, FRAME_SUM and FRAME_MAX take the closed frame's figures then.
 #. The kernel sums are formed from the ``K`` x ``K`` taps then in the kernel RAM.
 #. The closed frame is deconvolved for the latched iteration count, then cleared.
 #. The result is sent on the image link. When its last beat is taken, RESULT_COUNT and
@@ -358,9 +360,12 @@ Where requests meet
      - the first is accepted; the second finds ENGINE_BUSY and is refused
    * - CLOSE while an event is being rasterized
      - the event completes in the closing frame; FRAME_EVENTS counts it
+   * - CLOSE while an event has been taken but not started
+     - the event goes into the new frame, since an event belongs to the frame that counts
+       when its rasterization starts
    * - CLOSE and an event taken in the same cycle
-     - the event goes into the closing frame if the CLOSE is seen first at the core, else
-       into the new frame; the order is free and FRAME_EVENTS tells which
+     - the event goes into the new frame unless it starts before the CLOSE reaches the
+       core; the order is free and FRAME_EVENTS tells which
    * - kernel write or read while ENGINE_BUSY
      - refused: a write is dropped, a read returns 0, KERNEL_REFUSED sets; the response is OKAY
    * - CONFIG write while ENGINE_BUSY
@@ -378,8 +383,9 @@ Where requests meet
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` are asserted asynchronously and released synchronously to
-their own clocks. Each must be held low for at least 160 ns (8 ``hclk`` cycles,
+``core_rst_n`` and ``hresetn`` are asserted asynchronously. ``core_rst_n`` may be
+released at any time, since the block synchronizes its release to ``clk_core``.
+``hresetn`` must be released on an ``hclk`` edge, as the AHB-Lite bus reset is. Each must be held low for at least 160 ns (8 ``hclk`` cycles,
 20 ``clk_core`` cycles) with both clocks running. Both may be asserted together or alone,
 in any order.
 
@@ -401,6 +407,8 @@ No port accepts a transfer while the logic behind it is in reset.
        register that is waiting, or that starts while the ``hclk`` side sees the core in
        reset, ends with ERROR. An access that starts within 4 ``hclk`` cycles after
        release may end with ERROR or complete; if it completes, it has its full effect.
+       A kernel write that ends with ERROR this way may still have been written, since the
+       kernel RAM keeps its contents through the reset.
        The IRQ register keeps its value and no interrupt is raised.
    * - ``hresetn`` alone
      - The AHB-Lite slave and the IRQ register are cleared, and ``irq`` falls. The core
