@@ -1,0 +1,130 @@
+TOP     := cire
+THREADS := 4
+BUILD   := build
+KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC     := constraints/$(TOP).sdc
+SIGNOFF := signoff/$(TOP).toml
+
+ifeq ($(strip $(RTL)),)
+$(error design.json names no RTL files)
+endif
+
+SYNTH      := $(BUILD)/synth
+LAYOUT     := $(BUILD)/layout
+FINAL      := $(BUILD)/final
+EQUIV_RTL  := $(BUILD)/equivalence-synth
+EQUIV_LAST := $(BUILD)/equivalence-layout
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := all
+
+all: final
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs and settings and is rewritten only when that hash
+# changes, so a stage is redone on new content and never on a new date alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH)/$(TOP).v
+
+$(SYNTH)/inputs.sha256: $(RTL) $(SDC) tools/synth.tcl FORCE
+	$(call stamp,$(TOP) $(THREADS) $(SYNTHESIS_TOOL))
+
+# The RTL is copied first, so that the equivalence reference is built from exactly the text
+# that synthesis read.
+SYNTH_RTL := $(addprefix $(SYNTH)/rtl/,$(notdir $(RTL)))
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha256
+	rm -rf $(SYNTH)/stages $(SYNTH)/rtl $@
+	mkdir -p $(SYNTH)/rtl
+	cp $(RTL) $(SYNTH)/rtl/
+	$(call synthesize,$(SYNTH),$(SYNTH_RTL))
+	cat $(SYNTH)/units.rpt
+
+# Constraints and taps against the limits, on the synthesized netlist
+early: $(SYNTH)/$(TOP).v
+	signoff run $(SIGNOFF) --early $<
+
+# EQUIVALENCE
+equivalence: $(EQUIV_RTL)/passed
+
+$(EQUIV_RTL)/inputs.sha256: $(SYNTH)/$(TOP).v tools/equivalence.yaml FORCE
+	$(call stamp,$(EQUIVALENCE_TOOL))
+
+$(EQUIV_RTL)/passed: $(EQUIV_RTL)/inputs.sha256
+	$(call equivalence_reference,$(@D),$(SYNTH_RTL),)
+	$(call equivalence_job,$(@D),$(SYNTH)/$(TOP).v,$(SYNTH)/stages)
+	cp $< $@
+
+# LAYOUT
+# Each stage script reads the database of the stage before it and writes its own, and the
+# scan hooks run inside the floorplan and placement stages.
+LAYOUT_STAGES := rules floorplan pdn place cts route
+LAYOUT_ENV := CIRE_BUILD=$(LAYOUT) CIRE_NETLIST=$(SYNTH)/$(TOP).v CIRE_SDC=$(SDC) \
+  SCAN_CHAINS=$(LAYOUT)/scan_chains.tsv
+
+layout: route
+$(LAYOUT_STAGES): %: $(LAYOUT)/%.done
+
+# A stage's .done is a copy of its stamp, so the next stage's stamp changes with it.
+stage_pairs := $(join $(LAYOUT_STAGES),$(addprefix :,none $(LAYOUT_STAGES)))
+previous_stage = $(filter-out $(LAYOUT)/none.done,$(patsubst $(1):%,$(LAYOUT)/%.done,$(filter $(1):%,$(stage_pairs))))
+
+define layout_stage
+$(LAYOUT)/$(1).sha256: flow/$(1).tcl flow/setup.tcl flow/settings.tcl $(SDC) $(SYNTH)/$(TOP).v \
+    flow/scan_swap.tcl flow/scan_stitch.tcl $(call previous_stage,$(1)) FORCE
+	$$(call stamp,$(THREADS) $(LAYOUT_TOOL))
+
+$(LAYOUT)/$(1).done: $(LAYOUT)/$(1).sha256
+	env $(LAYOUT_ENV) $$(call layout,flow/$(1).tcl,$(LAYOUT)/$(1).log)
+	cp $$< $$@
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: all synth early equivalence layout $(LAYOUT_STAGES) final signoff ci-flow ci-equivalence clean FORCE
+
+# HAND-OFF AND SIGN-OFF
+final: $(FINAL)/$(TOP).def
+
+$(FINAL)/$(TOP).def: $(LAYOUT)/route.done
+	mkdir -p $(FINAL)
+	cp $(LAYOUT)/route.def $@
+
+signoff: final equivalence
+	signoff run $(SIGNOFF)
+
+# CI
+# The flow runs at full size as far as its stage scripts reach (through routing once they
+# exist), and the last netlist it leaves is proved against the RTL.
+CI_STAGES  := $(filter $(basename $(notdir $(wildcard flow/*.tcl))),$(LAYOUT_STAGES))
+LAST_STAGE := $(lastword $(CI_STAGES))
+
+ci-flow: early $(LAST_STAGE)
+	$(MAKE) ci-equivalence
+
+ci-equivalence: $(EQUIV_LAST)/passed
+
+$(EQUIV_LAST)/inputs.sha256: $(LAYOUT)/$(LAST_STAGE).done tools/equivalence.yaml FORCE
+	$(call stamp,$(LAST_STAGE) $(EQUIVALENCE_TOOL))
+
+$(EQUIV_LAST)/passed: $(EQUIV_LAST)/inputs.sha256
+	$(call equivalence_reference,$(@D),$(SYNTH_RTL),scan_out)
+	$(call layout_netlist,$(LAYOUT)/$(LAST_STAGE).odb,$(@D)/$(LAST_STAGE).v)
+	$(call equivalence_job,$(@D),$(@D)/$(LAST_STAGE).v,)
+	cp $< $@
+
+clean:
+	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)
+
+FORCE:

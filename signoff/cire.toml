@@ -1,0 +1,70 @@
+include = "signoff/cire.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cire.v"
+def = "build/final/cire.def"
+gds = "build/final/cire.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cire.sdc"]
+vars = { timing_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cire.sdc"]
+vars = { timing_mode = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cire.sdc"]
+vars = { timing_mode = "capture" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched into 16 chains after placement, and scan_out is driven low until then"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.req_toggle", "u_cdc_bridge.hclk_alive"]
+reason = "request toggle and hclk reset view, each into a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.ack_toggle", "u_cdc_bridge.result_toggle", "u_core_rst_sync.sync"]
+reason = "acknowledge and result toggles and the core reset view, each into a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_write", "u_cdc_bridge.held_addr", "u_cdc_bridge.held_wdata"]
+reason = "request held from the launch until the acknowledge, loaded on clk_core when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_rdata", "u_cdc_bridge.held_error"]
+reason = "response held until the next request, read on hclk when the synchronized acknowledge toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, released through the reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizer, and the tester drives the pin in step with the 50 ns test clock"
