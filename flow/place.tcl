@@ -1,0 +1,115 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+read_stage pdn
+source $rules_dir/clock_layers.tcl
+source $rules_dir/padding.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# MACRO INPUT DELAY CELLS
+# The macros' input hold is largest at the slow corner, so every address, data and control
+# input gets one delay cell beside its pin, where setup has room to spare.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+proc constant_source {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set delay_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set centre_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  set centre_y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || $net in $clock_nets} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [constant_source [[$driver getInst] getMaster]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # one cell width out from the pin edge, away from the macro centre
+    set step [expr {round(4 * $dbu)}]
+    if {abs($x - $centre_x) * [[$inst getBBox] dy] > abs($y - $centre_y) * [[$inst getBBox] dx]} {
+      set x [expr {$x + ($x > $centre_x ? $step : -$step)}]
+    } else {
+      set y [expr {$y + ($y > $centre_y ? $step : -$step)}]
+    }
+    set cell [insert_buffer -buffer_cell $macro_input_delay_cell \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name macro_hold -net_name macro_hold]
+    set_dont_touch $cell
+    incr delay_cells
+  }
+}
+puts "macro input delay cells: $delay_cells"
+
+# CHANNEL MOUTHS
+# Both ends of every channel between facing macro columns are held below full density, so
+# that the band traffic can turn into the channel.
+set east_facing {}
+set west_facing {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R90  { lappend east_facing [list [$box xMax] [$box yMin] [$box yMax]] }
+    R270 { lappend west_facing [list [$box xMin] [$box yMin] [$box yMax]] }
+  }
+}
+set all_columns [concat $east_facing $west_facing]
+set y_low  [expr {[tcl::mathfunc::min {*}[lmap c $all_columns {lindex $c 1}]] / double($dbu)}]
+set y_high [expr {[tcl::mathfunc::max {*}[lmap c $all_columns {lindex $c 2}]] / double($dbu)}]
+foreach x_west [lsort -unique -integer [lmap c $east_facing {lindex $c 0}]] {
+  set x_east [tcl::mathfunc::min {*}[lmap c $west_facing {
+    expr {[lindex $c 0] > $x_west ? [lindex $c 0] : [[$block getDieArea] xMax]}
+  }]]
+  set x1 [expr {$x_west / double($dbu)}]
+  set x2 [expr {$x_east / double($dbu)}]
+  create_blockage -region [list $x1 $y_low $x2 [expr {$y_low + $channel_mouth_depth}]] -max_density $channel_mouth_density
+  create_blockage -region [list $x1 [expr {$y_high - $channel_mouth_depth}] $x2 $y_high] -max_density $channel_mouth_density
+  puts "channel [format %.2f $x1] to [format %.2f $x2] um"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Chains are stitched by location, so they follow the global placement.
+source $flow_dir/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# REPORTS
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/place_setup.rpt
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $build_dir/place_congestion.rpt -verbose
+
+write_stage place

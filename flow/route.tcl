@@ -1,0 +1,51 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+read_stage cts
+set_propagated_clock [all_clocks]
+source $rules_dir/clock_layers.tcl
+source $rules_dir/padding.tcl
+source $rules_dir/reserved_tracks.tcl
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas
+
+# FILL
+# Fill cells only: the kit's decap cells break a Metal1 rule next to some cells.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+check_antennas
+
+write_stage route
+
+# PARASITICS AND TIMING
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build_dir/route.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ABSTRACT
+# The reserved-track blockages are the block's own routing rule, not part of its view: the
+# chip routes its buses on those tracks, so they leave the abstract open. Shapes are not
+# grown into merged blocks, since a merged obstruction would cover the tracks again.
+set reserved [[ord::get_db_tech] findLayer $reserved_layer]
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $reserved} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+write_abstract_lef -bloat_factor 0 $build_dir/cire.lef

@@ -1,0 +1,55 @@
+# RULES
+set rule_reserved_layer        Metal5
+set rule_reserved_period       4          ;# one track in this many is reserved
+set rule_clock_trunk_layers    2          ;# top signal layer and the one below it
+set rule_padding_min_pins      5
+set rule_padding_sites         1
+
+# FLOORPLAN
+set core_rows                  553
+set core_sites                 6114
+set core_margin_x              15.36
+set core_margin_y              15.12      ;# whole rows and whole reserved-track periods
+set signal_layers              Metal1-Metal5
+set pin_hor_layer              Metal3
+set pin_ver_layer              Metal4
+
+set band_west                  70.0
+set band_south                 240.0
+set macro_stack_gap            20.0
+set macro_back_gap             20.0
+set macro_halo                 10.0       ;# back and ends of every macro
+set macro_pin_halo             3.0        ;# pin edge, so the input delay cells sit beside the pins
+set channel_share              {rasterizer0 0.325 rasterizer1 0.325 deconvolution 0.350}
+
+# POWER GRID
+set rail_width                 0.44
+set strap_width                0.99
+set strap_core_pitch_rows      4
+set top_strap_layer            TopMetal1
+set top_strap_width            6.0
+set top_strap_pitch            100.0
+set stitch_width               0.6
+set stitch_pitch               60.0
+
+# PLACEMENT
+set place_density              0.68
+set channel_mouth_density      60         ;# percent, soft cap at each channel end
+set channel_mouth_depth        40.0
+set layer_adjustments          {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set macro_input_delay_cell     sg13g2_dlygate4sd3_1
+set dont_use_cells             {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK TREE
+set clock_trunk_buffer         sg13g2_buf_16
+set clock_trunk_stage_length   300.0      ;# um between trunk buffers, port to split point
+set clock_branch_stages        3          ;# every branch from the split point to a channel spine
+set clock_root_buffer          sg13g2_buf_8
+set clock_gate_cell            sg13g2_slgcp_1
+set clock_buffers              {sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size         8
+set clock_cluster_diameter     60
+set clock_max_skew             0.6
+set clock_max_insertion        3.0
+set hold_margin                0.1        ;# slow-corner hold into the macros needs it
+

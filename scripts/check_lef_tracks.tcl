@@ -1,0 +1,47 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+source $::env(CIRE_BUILD)/rules/reserved_tracks.tcl
+
+# The abstract must leave every reserved Metal5 track of the block open: no obstruction or
+# pin rectangle on the reserved layer may touch a reserved wire.
+set lef [open $::env(CIRE_LEF)]
+set units 1000.0
+set layer ""
+set rects 0
+set hits 0
+set size_y ""
+while {[gets $lef line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    SIZE {
+      set size_y [lindex $words 3]
+    }
+    LAYER {
+      set layer [lindex $words 1]
+    }
+    RECT {
+      if {$layer ne $reserved_layer} {
+        continue
+      }
+      incr rects
+      set low  [expr {round([lindex $words 2] * $units)}]
+      set high [expr {round([lindex $words 4] * $units)}]
+      set first [expr {int(ceil(($low - $reserved_offset - $reserved_width / 2) / double($reserved_pitch)))}]
+      set track [expr {$reserved_offset + $first * $reserved_pitch}]
+      if {$track - $reserved_width / 2 < $high && $track + $reserved_width / 2 > $low} {
+        incr hits
+      }
+    }
+  }
+}
+close $lef
+if {$size_y eq ""} {
+  puts "check_lef_tracks: no SIZE in $::env(CIRE_LEF)"
+  exit 1
+}
+if {$rects == 0} {
+  puts "check_lef_tracks: no $reserved_layer rectangles in $::env(CIRE_LEF)"
+  exit 1
+}
+puts "check_lef_tracks: $hits of $rects $reserved_layer rectangles touch a reserved track"
+exit [expr {$hits > 0}]

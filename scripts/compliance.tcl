@@ -1,0 +1,187 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/setup.tcl
+source $rules_dir/reserved_tracks.tcl
+
+set database $::env(CIRE_DB)
+if {[file extension $database] eq ".def"} {
+  read_def $database
+} else {
+  read_db $database
+}
+read_sdc $::env(CIRE_SDC)
+set block [ord::get_db_block]
+source $rules_dir/padding.tcl
+source $rules_dir/clock_layers.tcl
+set tech  [[ord::get_db] getTech]
+
+# RESERVED TRACKS
+proc wire_segments {wire} {
+  set segments {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend segments [list [$shape getTechLayer] [$shape yMin] [$shape yMax]]
+    }
+  }
+  return $segments
+}
+
+set reserved [$tech findLayer $reserved_layer]
+proc on_reserved {y_low y_high} {
+  set first [expr {int(ceil(($y_low - $::reserved_offset - $::reserved_width / 2) / double($::reserved_pitch)))}]
+  set y [expr {$::reserved_offset + $first * $::reserved_pitch}]
+  expr {$y - $::reserved_width / 2 < $y_high && $y + $::reserved_width / 2 > $y_low}
+}
+
+set reserved_hits 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {$reserved in [list [$via getTopLayer] [$via getBottomLayer]] && [on_reserved [$box yMin] [$box yMax]]} {
+          incr reserved_hits
+        }
+      } elseif {[$box getTechLayer] eq $reserved && [on_reserved [$box yMin] [$box yMax]]} {
+        incr reserved_hits
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer low high
+      if {$layer eq $reserved && [on_reserved $low $high]} {
+        incr reserved_hits
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $reserved && [on_reserved [$box yMin] [$box yMax]]} {
+        incr reserved_hits
+      }
+    }
+  }
+}
+puts "reserved_track_shapes $reserved_hits"
+
+# CLOCK TRUNKS
+# Clock nets are traced from the clock sources through buffers, inverters and gates. A net
+# that reaches no clock pin of a register or macro is a trunk net.
+set leaf_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set leaf_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+}
+set lowest_trunk [[$tech findLayer [lindex $clock_trunk_layers 0]] getRoutingLevel]
+set queue {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend queue [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+set seen {}
+set trunk_nets 0
+set trunk_segments 0
+set unrouted 0
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $leaf_pins $pin_name] || [[$inst getMaster] isBlock]} {
+      set leaf 1
+      continue
+    }
+    # clock buffers, inverters and gates pass the clock on
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  if {$leaf} {
+    continue
+  }
+  incr trunk_nets
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr unrouted
+    continue
+  }
+  foreach segment [wire_segments $wire] {
+    if {[[lindex $segment 0] getRoutingLevel] < $lowest_trunk} {
+      incr trunk_segments
+    }
+  }
+}
+puts "clock_trunk_nets $trunk_nets"
+puts "clock_trunk_segments_below_[lindex $clock_trunk_layers 0] $trunk_segments"
+
+# PADDING
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set padded {}
+foreach master $padded_masters {
+  dict set padded $master 1
+}
+set rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]]]
+}
+set unpadded 0
+dict for {y cells} $rows {
+  set previous {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    if {$previous ne ""} {
+      lassign $previous x_low x_high padded_left
+      lassign $cell next_low next_high padded_right
+      if {($padded_left || $padded_right) && $next_low - $x_high < $site_width} {
+        incr unpadded
+      }
+    }
+    set previous $cell
+  }
+}
+puts "unpadded_cells $unpadded"
+
+if {$trunk_nets == 0} {
+  puts "compliance: no clock trunk net found, so the trunk rule cannot be measured"
+  exit 1
+}
+if {$unrouted > 0} {
+  puts "compliance: $unrouted of $trunk_nets clock trunk nets have no routing, so the trunk rule cannot be measured"
+  exit 1
+}
+if {$reserved_hits + $trunk_segments + $unpadded > 0} {
+  exit 1
+}

@@ -1,0 +1,37 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/setup.tcl
+read_db $::env(CIRE_DB)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+puts [format "core_um2 %.0f (%.2f x %.2f mm)" $core_area [expr {[$core dx] / 1e3 / $dbu}] [expr {[$core dy] / 1e3 / $dbu}]]
+puts [format "cells %d cell_um2 %.0f macro_um2 %.0f" $cells $cell_area $macro_area]
+puts [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "cell_utilization_outside_macros_pct %.1f" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+if {$unplaced > 0} {
+  puts "utilization: $unplaced instances are not placed"
+  exit 1
+}
