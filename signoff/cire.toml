@@ -68,3 +68,9 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizer, and the tester drives the pin in step with the 50 ns test clock"
+
+# VIEWS
+# The layout is built from the kit's own technology and cell LEF, whose via rules the
+# database's power grid names.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
