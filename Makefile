@@ -6,6 +6,7 @@ MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC     := constraints/$(TOP).sdc
 SIGNOFF := signoff/$(TOP).toml
+PYTHON  := python3
 
 ifeq ($(strip $(RTL)),)
 $(error design.json names no RTL files)
@@ -95,11 +96,15 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 .PHONY: all synth early equivalence layout $(LAYOUT_STAGES) final signoff ci-flow ci-equivalence clean FORCE
 
 # HAND-OFF AND SIGN-OFF
-final: $(FINAL)/$(TOP).def
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 
 $(FINAL)/$(TOP).def: $(LAYOUT)/route.done
 	mkdir -p $(FINAL)
 	cp $(LAYOUT)/route.def $@
+
+# The kit's cell and macro layouts replace the abstracts of the routed DEF.
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py $< $(TOP) $@ > $(FINAL)/gds_merge.log 2>&1 || { tail -5 $(FINAL)/gds_merge.log; exit 1; }
 
 signoff: final equivalence
 	signoff run $(SIGNOFF)
