@@ -129,6 +129,37 @@ $(EQUIV_LAST)/passed: $(EQUIV_LAST)/inputs.sha256
 	$(call equivalence_job,$(@D),$(@D)/$(LAST_STAGE).v,)
 	cp $< $@
 
+# CI
+ci:
+	bash scripts/ci.sh
+
+# PROJECT CHECKS
+# Each prints its figures and exits non-zero on a miss that signoff/pending does not list.
+CHECK_ENV = CIRE_BUILD=$(LAYOUT) CIRE_SDC=$(SDC) CIRE_PENDING=signoff/pending
+
+check-floorplan: $(LAYOUT)/place.done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/place.odb $(call layout_check,scripts/check_floorplan.tcl,$(LAYOUT)/check_floorplan.log)
+
+check-flow: $(LAYOUT)/$(LAST_STAGE).done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(LAST_STAGE).odb $(call layout_check,scripts/flow_gate.tcl,$(LAYOUT)/flow_gate.log)
+
+check-clock: $(LAYOUT)/route.done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/route.odb $(call layout_check,scripts/clock_report.tcl,$(LAYOUT)/clock_report.log)
+
+check-compliance: $(LAYOUT)/route.done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/route.odb $(call layout_check,scripts/compliance.tcl,$(LAYOUT)/compliance.log)
+
+check-utilization: $(LAYOUT)/route.done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/route.odb $(call layout_check,scripts/utilization.tcl,$(LAYOUT)/utilization.log)
+
+check-lef: $(LAYOUT)/route.done
+	env CIRE_LEF=$(LAYOUT)/cire.lef CIRE_BUILD=$(LAYOUT) tclsh scripts/check_lef_tracks.tcl
+
+picture: $(LAYOUT)/route.done
+	env CIRE_DEF=$(LAYOUT)/route.def CIRE_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/picture.tcl > $(LAYOUT)/picture.log 2>&1
+
+.PHONY: check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
+
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)
 

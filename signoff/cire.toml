@@ -74,3 +74,9 @@ reason = "scan_mode bypasses the reset synchronizer, and the tester drives the p
 # database's power grid names.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# DECKS
+# The extra rules run on one core and take over an hour on a die of this size; a release
+# run includes them.
+[decks]
+extra_rules = false

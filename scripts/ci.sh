@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Runs every CI step, even after a failure, and ends with a count of both.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "=== $name: FAIL"
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/cire.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# FLOW AT FULL SIZE
+step synthesis make synth
+step early-synthesis signoff run signoff/cire.toml --early build/synth/cire.v --out build/signoff/early-synth
+step layout make layout
+step early-placed signoff run signoff/cire.toml --early build/layout/place.def --out build/signoff/early-place
+step floorplan make check-floorplan
+step flow-gate make check-flow
+step equivalence make ci-equivalence
+
+if [ -n "$failed_steps" ]; then
+  echo "failed:$failed_steps"
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
