@@ -30,6 +30,11 @@ set_clock_uncertainty -setup [expr {0.03 * $host_period}] [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODE
+# The flow holds scan_mode at its functional value, since it is static in every mode and the
+# reset bypass behind it is timed only at the 50 ns test clocks.
+if {$timing_mode eq "flow"} {
+  set_case_analysis 0 [get_ports scan_mode]
+}
 # Functional use holds both test inputs low.
 if {$timing_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
@@ -152,4 +157,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 if {!$test_mode} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
   set_false_path -hold -from [get_ports core_rst_n]
+}
+
+# FLOW ONLY
+# The flow leaves scan_en free so that shift paths get hold repair. Shift runs at 50 ns, so
+# the flow does not hold the enable's tree to the 8 ns functional period.
+if {$timing_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
 }
