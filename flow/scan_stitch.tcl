@@ -162,10 +162,26 @@ dict for {chain names} $chains {
     set previous [output_net $inst]
   }
 
-  # The RTL drives scan_out low until the chain exists, so its tie cell goes.
+  # The RTL drives scan_out low until the chain exists, so its tie cell goes. Where the
+  # flow has already buffered the port, the chain enters that buffer, so the port keeps it.
   set tied [$scan_out getNet]
+  set port_buffer "NULL"
   if {$tied ne "NULL"} {
+    foreach pin [$tied getITerms] {
+      set cell [[$pin getInst] getMaster]
+      if {[$pin isOutputSignal] && [string match sg13g2_buf* [$cell getName]]} {
+        set port_buffer [$pin getInst]
+      }
+    }
+  }
+  if {$port_buffer ne "NULL"} {
+    set tied [[$port_buffer findITerm A] getNet]
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $previous
+  } elseif {$tied ne "NULL"} {
     $scan_out disconnect
+  }
+  if {$tied ne "NULL"} {
     set pins [$tied getITerms]
     if {[llength $pins] == 1 && [llength [$tied getBTerms]] == 0} {
       set inst [[lindex $pins 0] getInst]
@@ -175,7 +191,9 @@ dict for {chain names} $chains {
       }
     }
   }
-  $scan_out connect $previous
+  if {$port_buffer eq "NULL"} {
+    $scan_out connect $previous
+  }
 }
 
 # CHAIN DESCRIPTION

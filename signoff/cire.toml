@@ -44,8 +44,8 @@ reason = "request toggle and hclk reset view, each into a two-flop synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_bridge.ack_toggle", "u_cdc_bridge.result_toggle", "u_core_rst_sync.sync"]
-reason = "acknowledge and result toggles and the core reset view, each into a two-flop synchronizer on hclk"
+from = ["u_cdc_bridge.ack_toggle", "u_cdc_bridge.result_toggle", "u_cdc_bridge.core_alive"]
+reason = "acknowledge and result toggles and the core-alive flag (cleared by the core reset), each into a two-flop synchronizer on hclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -80,3 +80,9 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 # run includes them.
 [decks]
 extra_rules = false
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: SEQ and NONSEQ are served alike, and IDLE and BUSY alike, so only htrans[1] decides"
