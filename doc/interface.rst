@@ -170,7 +170,8 @@ AHB-Lite slave
 
 The slave takes 32-bit word accesses. Each core-side access crosses to ``clk_core`` and
 back, so it ends after several wait states (``ahb_hreadyout`` low in its data phase). The
-IRQ register lives in ``hclk`` and answers with no wait state. An ERROR response takes
+IRQ register lives in ``hclk`` and answers with no wait state, except that a read
+right after a write to it takes one, while the written value lands. An ERROR response takes
 two cycles, as the protocol asks. IDLE and BUSY transfers get an OKAY response with no
 wait state.
 

@@ -210,6 +210,23 @@ def check_zero_denominator(item):
     return None
 
 
+def check_three_bit_estimate(item):
+    # The first pass two then adds a bit length of three to the shift sum.
+    if model.bit_length(item["result"].start_mantissa) != 3:
+        return f"start mantissa {item['result'].start_mantissa} does not have three bits"
+    if item["result"].trace[0]["v"] == 0:
+        return "first pass two does not shift"
+    return None
+
+
+def check_low_shift(item):
+    # Below 16 the low bits of f * 2^u are no longer zero and take part in the division.
+    shifts = [step["u"] for step in item["result"].trace]
+    if min(shifts) >= 16:
+        return f"ratio shifts {shifts}, none below 16"
+    return None
+
+
 def check_frame_saturated(item):
     if not item["frame"].saturated or item["frame"].maximum != model.FRAME_FULL:
         return "frame did not saturate"
@@ -309,16 +326,24 @@ def build_cases():
                   checks=(check_flux,)),
     ]))
 
-    # ratio limits: a zero quadrant, a light corner tap that saturates, an empty frame
+    # ratio limits: a zero quadrant, a light corner tap that saturates, an empty frame, a frame of
+    # five counts, and heavy cones under a one-count kernel, which take the ratio shift below 16
     top_row = np.zeros((3, 3), dtype=np.int64)
     top_row[0] = [9000, 30000, 20000]
     light_corner = np.array([[22, 42050], [14899, 62413]], dtype=np.int64)
-    cases.append(CaseSpec("ratio_limits", [tables], [
+    single_count = grid_tables([1] + [0] * 31)
+    heavy = grid_tables(gauss_table(65535))
+    limits_rng = np.random.default_rng(4)
+    cases.append(CaseSpec("ratio_limits", [tables, single_count, heavy], [
         FrameSpec(3, 1, cones(rng, [source_a], 2), kernel_writes(top_row), frame_number=1,
                   checks=(check_zero_denominator,)),
         FrameSpec(2, 2, cones(rng, [source_a, source_b], 4), kernel_writes(light_corner), frame_number=2,
                   checks=(check_saturation,)),
         FrameSpec(1, 1, [], frame_number=3),
+        FrameSpec(3, 1, [point(limits_rng, source_a, 0.006, 0.0)], kernel_writes(round3), table_set=1,
+                  frame_number=4, checks=(check_three_bit_estimate,)),
+        FrameSpec(1, 2, cones(limits_rng, [source_a, source_b], 2), [(0, 1)], table_set=2, frame_number=5,
+                  checks=(check_low_shift, check_flux, check_budget)),
     ]))
 
     # 3x3 kernel written over a 15x15 one

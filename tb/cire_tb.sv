@@ -101,10 +101,10 @@ module cire_tb;
 
   // CASE DATA
   logic [63:0] frames_mem [0:16*8-1];
-  logic [31:0] tables_mem [0:160*2-1];
+  logic [31:0] tables_mem [0:160*4-1];
   logic [23:0] kernel_mem [0:511];
   logic [95:0] events_mem [0:63];
-  logic [63:0] beats_mem  [0:BEATS*4-1];
+  logic [63:0] beats_mem  [0:BEATS*8-1];
 
   localparam int R_K            = 0;
   localparam int R_ITERATIONS   = 1;
@@ -279,9 +279,9 @@ module cire_tb;
       result_errors++;
       if (result_errors <= 8) begin
         if (beat_index == 0) begin
-          fail($sformatf({"frame %0d header: expected %016h got %016h (saturations %0d/%0d, iterations %0d/%0d,",
-                          " x_e %0d/%0d, frame number %0d/%0d)"}, current_frame, expected, img_data,
-                         expected[15:0], img_data[15:0], expected[31:16], img_data[31:16],
+          fail($sformatf("frame %0d header: expected %016h got %016h", current_frame, expected, img_data));
+          fail($sformatf("frame %0d header fields: saturations %0d/%0d, iterations %0d/%0d, x_e %0d/%0d, frame number %0d/%0d",
+                         current_frame, expected[15:0], img_data[15:0], expected[31:16], img_data[31:16],
                          $signed(expected[47:32]), $signed(img_data[47:32]), expected[63:48], img_data[63:48]));
         end else begin
           for (int k = 0; k < 4; k++) begin
@@ -699,14 +699,26 @@ module cire_tb;
     note($sformatf("case %s: %0d frames", name, frames_mem[0][15:0]));
   endtask
 
-  // Writes the 160 table registers in bursts of eight back-to-back transfers.
+  // Writes the 160 table registers in bursts of eight back-to-back transfers. The order is
+  // random, so that a write which also lands on another entry is not hidden by that entry's own
+  // later write.
   task automatic load_tables(int set);
+    int order [0:159];
+    for (int i = 0; i < 160; i++) order[i] = i;
+    for (int i = 159; i > 0; i--) begin
+      int j;
+      int swap;
+      j = int'($urandom_range(i, 0));
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
     for (int burst = 0; burst < 20; burst++) begin
       q_count = 0;
       for (int n = 0; n < 8; n++) begin
         int index;
         logic [11:0] addr;
-        index = 8 * burst + n;
+        index = order[8 * burst + n];
         if (index < 64) addr = A_ROW + 12'(4 * index);
         else if (index < 128) addr = A_COL + 12'(4 * (index - 64));
         else addr = A_GAUSS + 12'(4 * (index - 128));
@@ -994,6 +1006,23 @@ module cire_tb;
     if (r_rdata[14] !== 32'h0000_1234) fail($sformatf("kernel %08h after a refused halfword write", r_rdata[14]));
     reg_check(A_IRQ, 32'h0, 32'hFFFF_FFFF, "IRQ after a BUSY write");
     reg_check(A_KERNEL + 12'h014, 32'h0000_ABCD, 32'hFFFF_FFFF, "kernel word 5");
+
+    // core-side transfers right behind IRQ writes
+    q_count = 0;
+    ahb_push(A_IRQ, 1'b1, 32'h0000_0002, OKAY, "IRQ write before an ID read");
+    ahb_push(A_ID, 1'b0, 32'h0, OKAY, "ID read right after an IRQ write");
+    ahb_push(A_IRQ, 1'b1, 32'h0000_0000, OKAY, "IRQ write before a CONFIG write");
+    ahb_push(A_CONFIG, 1'b1, 32'h0000_0305, OKAY, "CONFIG write right after an IRQ write");
+    ahb_push(A_IRQ, 1'b1, 32'h0000_0002, OKAY, "IRQ write before a kernel read");
+    ahb_push(A_KERNEL + 12'h014, 1'b0, 32'h0, OKAY, "kernel read right after an IRQ write");
+    ahb_push(A_IRQ, 1'b1, 32'h0000_0000, OKAY, "IRQ write before a halfword write");
+    ahb_push(A_CONFIG, 1'b1, 32'h0000_0101, ERROR, "halfword write right after an IRQ write", 3'd1);
+    ahb_push(A_CONFIG, 1'b0, 32'h0, OKAY, "CONFIG read after the IRQ writes");
+    ahb_run();
+    if (r_rdata[1][31:8] !== 24'h4349_01) fail($sformatf("ID read after an IRQ write %08h", r_rdata[1]));
+    if (r_rdata[5] !== 32'h0000_ABCD) fail($sformatf("kernel read after an IRQ write %08h", r_rdata[5]));
+    if (r_rdata[8] !== 32'h0000_0305) fail($sformatf("CONFIG %08h after a write behind an IRQ write", r_rdata[8]));
+    reg_check(A_IRQ, 32'h0, 32'hFFFF_FFFF, "IRQ after the burst of IRQ writes");
   endtask
 
   task automatic test_stalls();
@@ -1050,13 +1079,19 @@ module cire_tb;
 
   task automatic test_single(string name);
     int events_total;
+    int table_set;
     events_total = 0;
     load_case(name);
     power_on();
     enable_irq();
-    load_tables(0);
+    table_set = 0;
+    load_tables(table_set);
     ready_mode = READY_RANDOM;
     for (int frame = 0; frame < int'(frames_mem[0][15:0]); frame++) begin
+      if (int'(rec(frame, R_TABLE_SET)) != table_set) begin
+        table_set = int'(rec(frame, R_TABLE_SET));
+        load_tables(table_set);
+      end
       run_frame(frame, frame + 1, events_total);
     end
   endtask
