@@ -155,10 +155,13 @@ check-utilization: $(LAYOUT)/route.done
 check-lef: $(LAYOUT)/route.done
 	env CIRE_LEF=$(LAYOUT)/cire.lef CIRE_BUILD=$(LAYOUT) tclsh scripts/check_lef_tracks.tcl
 
+check-fourstate:
+	bash scripts/fourstate.sh
+
 picture: $(LAYOUT)/route.done
 	env CIRE_DEF=$(LAYOUT)/route.def CIRE_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/picture.tcl > $(LAYOUT)/picture.log 2>&1
 
-.PHONY: check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
+.PHONY: check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)
