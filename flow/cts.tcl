@@ -43,19 +43,15 @@ proc add_trunk_buffer {input_net x y} {
 }
 
 # SINKS BY CHANNEL
-# Every clk_core sink moves to the spine of the channel nearest to it, so that each slice and
-# its share of the bands hang from one spine. Clock gates get a tap of their own, so that
-# their gated trees start high up the spine and not behind a full leaf tree.
+# Every clk_core sink, clock gates included, moves to the spine of the channel nearest to it,
+# so that each slice and its share of the bands hang from one spine. The gates share the tap
+# with the registers, so that the tree builder balances the gated branches against the rest.
 set root_net [[$block findBTerm clk_core] getNet]
 set tap_nets {}
-set gate_nets {}
 foreach x $spine_x {
   set net [odb::dbNet_create $block clk_tap_[llength $tap_nets]]
   $net setSigType CLOCK
   lappend tap_nets $net
-  set net [odb::dbNet_create $block clk_gate_tap_[llength $gate_nets]]
-  $net setSigType CLOCK
-  lappend gate_nets $net
 }
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -68,11 +64,7 @@ foreach iterm [$root_net getITerms] {
     }
   }
   $iterm disconnect
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    $iterm connect [lindex $gate_nets $best]
-  } else {
-    $iterm connect [lindex $tap_nets $best]
-  }
+  $iterm connect [lindex $tap_nets $best]
 }
 
 # TRUNK ALONG THE SOUTH BAND
@@ -94,16 +86,105 @@ foreach spine $spine_x tap $tap_nets {
   for {set i 1} {$i < $clock_branch_stages} {incr i} {
     set net [add_trunk_buffer $net [expr {$split_x + ($spine - $split_x) * $i / $clock_branch_stages}] $trunk_y]
   }
-  set index [lsearch $tap_nets $tap]
-  foreach output [list $tap [lindex $gate_nets $index]] kind {spine gate_spine} {
-    set tap_inst [odb::dbInst_create $block $trunk_master clk_${kind}_$index]
-    [$tap_inst findITerm A] connect $net
-    [$tap_inst findITerm X] connect $output
-    $tap_inst setLocation [expr {$spine - [$trunk_master getWidth] / 2}] $trunk_y
-    $tap_inst setPlacementStatus PLACED
-  }
+  set tap_inst [odb::dbInst_create $block $trunk_master clk_spine_[lsearch $tap_nets $tap]]
+  [$tap_inst findITerm A] connect $net
+  [$tap_inst findITerm X] connect $tap
+  $tap_inst setLocation [expr {$spine - [$trunk_master getWidth] / 2}] $trunk_y
+  $tap_inst setPlacementStatus PLACED
 }
 global_connect
+detailed_placement
+
+# GATED TREES
+# The trees behind the clock gates are built first. The spine trees built next then see their
+# latency and clock each gate early enough that its registers line up with the rest.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+# The tree's own levels get no wide-wire rule: a wide wire on Metal4 lands beside the pin it
+# serves, and the jog down to it breaks the trunk layer rule.
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_tree_skew -apply_ndr none]
+clock_tree_synthesis -clk_nets [concat $gated_nets [[[$block findBTerm hclk] getNet] getName]] {*}$tree_options
+
+# SPINE TREES
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
+set ::clock_tree_built 1
+read_sdc $::env(CIRE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SPINE BALANCE
+# Each spine's tree has its own depth, so the spines whose sinks are clocked early get trunk
+# buffers ahead of their tree until the middles of all spines' arrival ranges line up.
+set sink_pins {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+  dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+}
+proc spine_sinks {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::sink_pins $iterm]} {
+        lappend found [dict get $::sink_pins $iterm]
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+proc arrival_middle {pins} {
+  lassign [arrival_range $pins] early late
+  expr {($early + $late) / 2}
+}
+set feeds {}
+set extremes {}
+foreach tap $tap_nets {
+  set pins [spine_sinks $tap]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set order [lsort -real -indices $arrivals]
+  lappend extremes [list [lindex $pins [lindex $order 0]] [lindex $pins [lindex $order end]]]
+  lappend feeds [$tap getName]
+}
+set spine_delays [lrepeat [llength $tap_nets] 0]
+set stage_delay 0.12
+for {set round 0} {$round < $clock_balance_buffers} {incr round} {
+  set middles [lmap pair $extremes {arrival_middle $pair}]
+  set target [tcl::mathfunc::max {*}$middles]
+  set earliest [lindex [lsort -real -indices $middles] 0]
+  if {$target - [lindex $middles $earliest] < $stage_delay / 2} {
+    break
+  }
+  set spine [[$block findInst clk_spine_$earliest] getLocation]
+  set count [lindex $spine_delays $earliest]
+  set cell [insert_buffer -buffer_cell $clock_trunk_buffer -net [lindex $feeds $earliest] \
+    -location [list [expr {[lindex $spine 0] / double($dbu)}] [expr {[lindex $spine 1] / double($dbu) + 4 * ($count + 1)}]] \
+    -buffer_name clk_trunk_spine${earliest}_$count -net_name clk_trunk_spine${earliest}_$count]
+  lset feeds $earliest [[[[sta::sta_to_db_inst $cell] findITerm X] getNet] getName]
+  lset spine_delays $earliest [expr {$count + 1}]
+  estimate_parasitics -placement
+  set after [arrival_middle [lindex $extremes $earliest]]
+  set stage_delay [expr {max(0.05, $after - [lindex $middles $earliest])}]
+}
+foreach pair $extremes count $spine_delays tap $tap_nets {
+  lassign [arrival_range $pair] early late
+  puts [format "%s: %d balance buffers, sinks %.3f to %.3f ns" [$tap getName] $count $early $late]
+}
 detailed_placement
 
 # Trunk nets keep double width and spacing, and the rule file holds them to the top two
@@ -120,24 +201,6 @@ lappend trunk_nets [$root_net getName]
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
-
-# LEAF TREES
-# Trees are built from each spine tap and behind every clock gate, and hclk gets its own.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-set tree_nets [concat [lmap net [concat $tap_nets $gate_nets] {$net getName}] $gated_nets [[[$block findBTerm hclk] getNet] getName]]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
-set_propagated_clock [all_clocks]
-
-# The trees behind the gates and beside them are built apart, so they are evened out here.
-estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew -judge_by skew -rounds 4
 
 # REPAIR
 estimate_parasitics -placement

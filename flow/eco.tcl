@@ -5,42 +5,56 @@ read_spef $build_dir/route.spef
 source $rules_dir/clock_layers.tcl
 source $rules_dir/padding.tcl
 set_dont_use $dont_use_cells
-
-# The routed cells stay where they are: only cells that the change adds or resizes move.
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 set block [ord::get_db_block]
-set standing {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend standing $inst
-  }
-}
+set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
+set route_options [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -first_nets $trunk_names]
+remove_fillers
 
 # EDIT
-remove_fillers
-global_route -start_incremental
-source $::env(CIRE_ECO)
-repair_timing -setup -hold -hold_margin $hold_margin
+# A functional change comes as a script of netlist edits. The routed cells stay where they
+# are, and only the cells that it adds or resizes move.
+if {[info exists ::env(CIRE_ECO)] && $::env(CIRE_ECO) ne ""} {
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+    }
+  }
+  global_route -start_incremental
+  source $::env(CIRE_ECO)
+  foreach inst $standing {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $standing {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_options
+  extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+}
 
-# LEGALIZE AND REROUTE
-foreach inst $standing {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $standing {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+# TIMING
+# Setup and hold are repaired on extracted wires at both corners, and each round is routed,
+# extracted and kept only if it gains.
+repair_routed_timing -rounds 3 -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules] \
+  -route_args [concat $route_options [list -output_drc $build_dir/eco_drc.rpt]]
+
+# FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+check_antennas
 
 write_stage eco
 extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build_dir/eco.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -digits 3

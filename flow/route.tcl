@@ -6,6 +6,13 @@ source $rules_dir/padding.tcl
 source $rules_dir/reserved_tracks.tcl
 set_dont_use $dont_use_cells
 
+# CLOCK TRUNKS
+# The trunk nets keep to the two top signal layers and are routed first, which leaves their
+# pins the most room for via stacks. Access vias up to Metal3 stay inside the pins, so that
+# fewer stacks step aside on Metal2 or Metal3.
+set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
+set_net_routing -layers [join $clock_trunk_layers -] $trunk_names
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -25,7 +32,8 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
+detailed_route -first_nets $trunk_names -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3 -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 check_antennas
 
 write_stage route

@@ -6,8 +6,11 @@ set rule_padding_min_pins      5
 set rule_padding_sites         1
 
 # FLOORPLAN
-set core_rows                  553
-set core_sites                 6114
+# The outline is frozen from the synthesized area (cells and macros, 3,860,270 um2) at 61%
+# starting utilization and 1.4:1, which asks for 6,328,300 um2 or 2,976.5 x 2,126.1 um.
+# Snapped to 0.48 um sites and 3.78 um rows that is 2,976.48 x 2,124.36 um (61.05%, 1.401).
+set core_rows                  562
+set core_sites                 6201
 set core_margin_x              15.36
 set core_margin_y              15.12      ;# whole rows and whole reserved-track periods
 set signal_layers              Metal1-Metal5
@@ -21,6 +24,8 @@ set macro_back_gap             20.0
 set macro_halo                 10.0       ;# back and ends of every macro
 set macro_pin_halo             3.0        ;# pin edge, so the input delay cells sit beside the pins
 set channel_share              {rasterizer0 0.325 rasterizer1 0.325 deconvolution 0.350}
+# At this outline the macro columns rise 1,589 um from the south band and leave 295 um for
+# the north band, and the channels come out 536, 536 and 577 um wide.
 
 # POWER GRID
 set rail_width                 0.44
@@ -42,14 +47,16 @@ set dont_use_cells             {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13
 
 # CLOCK TREE
 set clock_trunk_buffer         sg13g2_buf_16
-set clock_trunk_stage_length   300.0      ;# um between trunk buffers, port to split point
-set clock_branch_stages        3          ;# every branch from the split point to a channel spine
+set clock_trunk_stage_length   750.0      ;# um between trunk buffers; wide Metal5 adds little delay
+set clock_branch_stages        2          ;# every branch from the split point to a channel spine
 set clock_root_buffer          sg13g2_buf_8
 set clock_gate_cell            sg13g2_slgcp_1
 set clock_buffers              {sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size         8
 set clock_cluster_diameter     60
 set clock_max_skew             0.6
+set clock_tree_skew            0.15       ;# each leaf tree's own share of the skew target
+set clock_balance_buffers      8          ;# most trunk buffers added to even out the spines
 set clock_max_insertion        3.0
 set hold_margin                0.1        ;# slow-corner hold into the macros needs it
 

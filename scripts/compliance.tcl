@@ -88,9 +88,69 @@ foreach clock [all_clocks] {
     lappend queue [[$block findBTerm [get_full_name $source]] getNet]
   }
 }
+# A metal patch that the router adds to a via's enclosure for minimum area is part of the
+# via stack. Every other shape below the trunk layers is a wire and counts.
+proc wire_shapes {wire} {
+  set found {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend found [list [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+  }
+  return $found
+}
+
+proc via_landings {wire} {
+  set vias {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [[$shape getVia] getTechVia]
+      }
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        dict lappend vias [$layer getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set landings {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $point] == 2} {
+      lassign $point x y
+      lassign [$decoder getRect] x1 y1 x2 y2
+      set layer [[$decoder getLayer] getName]
+      set box [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      foreach via [expr {[dict exists $vias $layer] ? [dict get $vias $layer] : {}}] {
+        lassign $via vx1 vy1 vx2 vy2
+        if {$vx1 < [lindex $box 2] && $vx2 > [lindex $box 0] && $vy1 < [lindex $box 3] && $vy2 > [lindex $box 1]} {
+          dict set landings "$layer $box" 1
+          break
+        }
+      }
+    }
+  }
+  return $landings
+}
+
 set seen {}
 set trunk_nets 0
 set trunk_segments 0
+set trunk_landings 0
 set unrouted 0
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
@@ -125,13 +185,21 @@ while {[llength $queue] > 0} {
     incr unrouted
     continue
   }
-  foreach segment [wire_segments $wire] {
-    if {[[lindex $segment 0] getRoutingLevel] < $lowest_trunk} {
+  set landings [via_landings $wire]
+  foreach segment [wire_shapes $wire] {
+    lassign $segment layer box
+    if {[$layer getRoutingLevel] >= $lowest_trunk} {
+      continue
+    }
+    if {[dict exists $landings "[$layer getName] $box"]} {
+      incr trunk_landings
+    } else {
       incr trunk_segments
     }
   }
 }
 puts "clock_trunk_nets $trunk_nets"
+puts "clock_trunk_landings_below_[lindex $clock_trunk_layers 0] $trunk_landings"
 puts "clock_trunk_segments_below_[lindex $clock_trunk_layers 0] $trunk_segments"
 
 # PADDING
