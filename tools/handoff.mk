@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
-# Every view is written from one layout database, the routed one unless HANDOFF_DB names
+# Every view is written from one layout database, the final one unless HANDOFF_DB names
 # another. SPEF needs a routed database, and the timing models of an unrouted one rest on
 # placement estimates.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_DB       ?= $(LAYOUT)/route.odb
+HANDOFF_DB       ?= $(LAYOUT)/$(FINAL_STAGE).odb
 HANDOFF_DEF      ?= $(HANDOFF_DB:.odb=.def)
 HANDOFF_LEF      ?= $(dir $(HANDOFF_DB))$(TOP).lef
 HANDOFF_CHAINS   ?= $(dir $(HANDOFF_DB))scan_chains.tsv
