@@ -70,11 +70,12 @@ $(EQUIV_RTL)/passed: $(EQUIV_RTL)/inputs.sha256
 # LAYOUT
 # Each stage script reads the database of the stage before it and writes its own, and the
 # scan hooks run inside the floorplan and placement stages.
-LAYOUT_STAGES := rules floorplan pdn place cts route
+LAYOUT_STAGES := rules floorplan pdn place cts route eco
+FINAL_STAGE   := eco
 LAYOUT_ENV := CIRE_BUILD=$(LAYOUT) CIRE_NETLIST=$(SYNTH)/$(TOP).v CIRE_SDC=$(SDC) \
   SCAN_CHAINS=$(LAYOUT)/scan_chains.tsv
 
-layout: route
+layout: $(FINAL_STAGE)
 $(LAYOUT_STAGES): %: $(LAYOUT)/%.done
 
 # A stage's .done is a copy of its stamp, so the next stage's stamp changes with it.
@@ -93,14 +94,16 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+include tools/handoff.mk
+
 .PHONY: all synth early equivalence layout $(LAYOUT_STAGES) final signoff ci-flow ci-equivalence clean FORCE
 
 # HAND-OFF AND SIGN-OFF
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 
-$(FINAL)/$(TOP).def: $(LAYOUT)/route.done
+$(FINAL)/$(TOP).def: $(LAYOUT)/$(FINAL_STAGE).done
 	mkdir -p $(FINAL)
-	cp $(LAYOUT)/route.def $@
+	cp $(LAYOUT)/$(FINAL_STAGE).def $@
 
 # The kit's cell and macro layouts replace the abstracts of the routed DEF.
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/gds_merge.py
@@ -143,14 +146,14 @@ check-floorplan: $(LAYOUT)/place.done
 check-flow: $(LAYOUT)/$(LAST_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(LAST_STAGE).odb $(call layout_check,scripts/flow_gate.tcl,$(LAYOUT)/flow_gate.log)
 
-check-clock: $(LAYOUT)/route.done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/route.odb $(call layout_check,scripts/clock_report.tcl,$(LAYOUT)/clock_report.log)
+check-clock: $(LAYOUT)/$(FINAL_STAGE).done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/clock_report.tcl,$(LAYOUT)/clock_report.log)
 
-check-compliance: $(LAYOUT)/route.done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/route.odb $(call layout_check,scripts/compliance.tcl,$(LAYOUT)/compliance.log)
+check-compliance: $(LAYOUT)/$(FINAL_STAGE).done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/compliance.tcl,$(LAYOUT)/compliance.log)
 
-check-utilization: $(LAYOUT)/route.done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/route.odb $(call layout_check,scripts/utilization.tcl,$(LAYOUT)/utilization.log)
+check-utilization: $(LAYOUT)/$(FINAL_STAGE).done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/utilization.tcl,$(LAYOUT)/utilization.log)
 
 check-lef: $(LAYOUT)/route.done
 	env CIRE_LEF=$(LAYOUT)/cire.lef CIRE_BUILD=$(LAYOUT) tclsh scripts/check_lef_tracks.tcl
@@ -158,8 +161,8 @@ check-lef: $(LAYOUT)/route.done
 check-fourstate:
 	bash scripts/fourstate.sh
 
-picture: $(LAYOUT)/route.done
-	env CIRE_DEF=$(LAYOUT)/route.def CIRE_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/picture.tcl > $(LAYOUT)/picture.log 2>&1
+picture: $(LAYOUT)/$(FINAL_STAGE).done
+	env CIRE_DEF=$(LAYOUT)/$(FINAL_STAGE).def CIRE_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/picture.tcl > $(LAYOUT)/picture.log 2>&1
 
 .PHONY: check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
 

@@ -135,7 +135,9 @@ set_input_delay {*}$host_outside -min 0.0 -add_delay [get_ports {scan_en scan_mo
 # the clk_core flops directly.
 set_input_delay {*}$host_outside -max $host_edge [get_ports hresetn]
 set_input_delay {*}$host_outside -min 0.0 [get_ports hresetn]
-if {$test_mode} {
+# The flow times these too, so that removal at the synchronizer is repaired for the test
+# modes, where the pin drives it with no bound.
+if {$test_mode || $timing_mode eq "flow"} {
   set_input_delay {*}$core_outside -max $core_edge [get_ports core_rst_n]
   set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 }
@@ -151,10 +153,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # ASYNCHRONOUS RESET
-# Outside the test modes core_rst_n reaches only the asynchronous clear of its reset
+# In functional mode core_rst_n reaches only the asynchronous clear of its reset
 # synchronizer, which releases on clk_core. The bound keeps the assertion within one
 # clk_core period, and hold has no meaning for an asynchronous assertion.
-if {!$test_mode} {
+if {$timing_mode eq "func"} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
   set_false_path -hold -from [get_ports core_rst_n]
 }

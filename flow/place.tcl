@@ -96,6 +96,13 @@ global_placement -timing_driven -density $place_density
 # Chains are stitched by location, so they follow the global placement.
 source $flow_dir/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin, after the stitch has joined the
+# scan ports. scan_mode is under case analysis in the flow, so it is buffered by name.
+buffer_ports -inputs -outputs
+set scan_mode_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_mode]] -filter "direction == input"]
+insert_buffer -buffer_cell $port_buffer_cell -load_pins $scan_mode_loads -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -43,6 +43,7 @@ set channel_mouth_density      60         ;# percent, soft cap at each channel e
 set channel_mouth_depth        40.0
 set layer_adjustments          {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set macro_input_delay_cell     sg13g2_dlygate4sd3_1
+set port_buffer_cell           sg13g2_buf_4
 set dont_use_cells             {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # CLOCK TREE

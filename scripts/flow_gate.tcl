@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 judge flow_unconnected_supply_pins $open_supply [expr {$open_supply > 0}]
 
 # ROUTING
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
@@ -82,7 +82,7 @@ if {$stage eq "route"} {
   }
   judge flow_unrouted_nets $unrouted [expr {$unrouted > 0}]
   set markers 0
-  set report [file join [file dirname $::env(CIRE_DB)] route_drc.rpt]
+  set report [file join [file dirname $::env(CIRE_DB)] ${stage}_drc.rpt]
   if {![file exists $report]} {
     judge flow_router_drc missing-report 1
   } else {
