@@ -158,13 +158,19 @@ check-utilization: $(LAYOUT)/$(FINAL_STAGE).done
 check-lef: $(LAYOUT)/route.done
 	env CIRE_LEF=$(LAYOUT)/cire.lef CIRE_BUILD=$(LAYOUT) tclsh scripts/check_lef_tracks.tcl
 
+# Sign-off feeds the grid where the chip's TopMetal2 straps are taken to cross the block's
+# TopMetal1 straps; the points follow the final layout and are committed.
+power-sources: $(LAYOUT)/$(FINAL_STAGE).done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SOURCES=signoff/power_sources.toml \
+	  $(call layout_check,scripts/power_sources.tcl,$(LAYOUT)/power_sources.log)
+
 check-fourstate:
 	bash scripts/fourstate.sh
 
 picture: $(LAYOUT)/$(FINAL_STAGE).done
 	env CIRE_DEF=$(LAYOUT)/$(FINAL_STAGE).def CIRE_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/picture.tcl > $(LAYOUT)/picture.log 2>&1
 
-.PHONY: check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
+.PHONY: power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)
