@@ -39,11 +39,12 @@ proc judge {key value bad} {
 }
 
 # CONSTRAINTS
-# check_setup writes one warning line for each kind of gap that it finds.
+# check_setup writes one warning line for each kind of gap that it finds; other lines are
+# the timer's notes.
 set setup_report [file join [file dirname $::env(CIRE_DB)] ${stage}_check_setup.rpt]
 check_setup -unconstrained_endpoints -no_clock -loops > $setup_report
 set file [open $setup_report]
-set gaps [llength [lsearch -all -regexp [split [read $file] \n] {\S}]]
+set gaps [llength [lsearch -all -regexp [split [read $file] \n] {^(Warning|Error)}]]
 close $file
 judge flow_constraint_gaps $gaps [expr {$gaps > 0}]
 

@@ -11,4 +11,4 @@ gui::set_display_controls "Layers/TopMetal1" visible true
 # Without an area the offscreen view has no size and no image is written.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1400 $::env(CIRE_PICTURE)
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 800 $::env(CIRE_PICTURE)
