@@ -71,23 +71,15 @@ Resets
 Power grid
 ----------
 
-The supply pins are the block's TopMetal1 straps. Each is 13.12 um wide and runs the full
-height of the block. There are 30 straps per net.
+The supply pins are the block's TopMetal1 straps, 6.0 um wide and running the full height
+of the core. VDD and VSS straps alternate, each net at a 100 um pitch, VDD from
+x = 40.36 um. The block has 32 VDD and 33 VSS straps.
 
-=====  ==================================  =====
-net    strap centres (um from the origin)  count
-=====  ==================================  =====
-VDD    x = 24.60 + 98.40 i, i = 0 to 29     30
-VSS    x = 73.80 + 98.40 i, i = 0 to 29     30
-=====  ==================================  =====
-
-The centres lie on the TopMetal1 track grid of the kit (offset 1.64 um, pitch 3.28 um).
-We assume the chip's TopMetal2 carries horizontal VDD and VSS straps at the same 98.4 um
-pitch over the block, VDD at y = 24.60 + 98.40 j and VSS at y = 73.80 + 98.40 j
-(j = 0 to 20). The chip connects each crossing of a TopMetal2 strap with the TopMetal1
-strap of the same net, which gives 630 feed points per net. Sign-off feeds the block's
-grid at exactly those points. A coarser TopMetal2 pitch needs a new drop run on the
-block.
+We assume the chip's TopMetal2 carries horizontal VDD and VSS straps at the same 100 um
+pitch over the block, VSS 50 um above VDD, and joins each crossing with the block strap of
+the same net. The first VDD crossing row lies 25 um above the core's lower edge. That gives
+672 VDD and 693 VSS feed points, which ``make power-sources`` writes from the final layout
+for sign-off's drop check. A coarser TopMetal2 pitch needs a new drop run on the block.
 
 The block's static drop limit is 3% of the supply on each net, counted from the feed
 points down to the cell pins. We plan its share as follows (estimate, before the first
@@ -135,7 +127,7 @@ Liberty        interface timing of the routed block in ``func``          slow_1p
                                                                          fast_1p32V_m40C
 scan netlist   final Verilog netlist with the sixteen chains stitched,   one
                and the order of each chain
-SPEF           extracted parasitics of the routed block                  RC corner (max, nominal, min)
+SPEF           extracted parasitics of the routed block                  slow, typical, fast corner
 SDC            clocks, port budgets, drivers and loads                   mode (``func``, ``shift``,
                                                                          ``capture``)
 =============  ========================================================  ==============================
