@@ -46,6 +46,13 @@ repair_routed_timing -rounds 3 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules] \
   -route_args [concat $route_options [list -output_drc $build_dir/eco_drc.rpt]]
 
+# ANTENNAS
+# Sign-off's antenna check found a net at a ratio of 236 that the router's own check passed,
+# after the timing rounds had rerouted it. The ECO therefore repairs to a 20% margin below
+# the rule and routes the repairs.
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
+
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
