@@ -95,6 +95,7 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 include tools/handoff.mk
+include tools/bench.mk
 
 .PHONY: all synth early equivalence layout $(LAYOUT_STAGES) final signoff ci-flow ci-equivalence clean FORCE
 
@@ -109,8 +110,8 @@ $(FINAL)/$(TOP).def: $(LAYOUT)/$(FINAL_STAGE).done
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py $< $(TOP) $@ > $(FINAL)/gds_merge.log 2>&1 || { tail -5 $(FINAL)/gds_merge.log; exit 1; }
 
-signoff: final equivalence
-	signoff run $(SIGNOFF)
+signoff:
+	bash scripts/signoff.sh
 
 # CI
 # The flow runs at full size as far as its stage scripts reach (through routing once they
