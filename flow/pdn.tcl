@@ -40,7 +40,11 @@ set half_strap [expr {$strap_width / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+# Metal4 stitches of both nets cross every rail. The ground rails under reserved tracks
+# reach their net only through them, and the power straps lie a track off the power rails,
+# too little overlap for a via stack, so the power rails need them as well.
 add_pdn_stripe -grid core -layer Metal4 -width $stitch_width -pitch $stitch_pitch -offset [expr {$stitch_pitch / 2}] -nets VSS
+add_pdn_stripe -grid core -layer Metal4 -width $stitch_width -pitch $stitch_pitch -offset [expr {$stitch_pitch / 4}] -nets VDD
 foreach {net centre} [list VSS $ground_strap VDD $power_strap_low VDD $power_strap_high] {
   add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $group_pitch \
     -offset $centre -nets $net
