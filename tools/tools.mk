@@ -61,6 +61,6 @@ tool-versions:
 # $(1) check script, $(2) log file; the script's own lines are shown and its exit code kept
 define layout_check
 laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1; status=$$?; \
-grep -E '^(VDD|VSS|clk_core|hclk|clock_|FLOW|CHECK|FAIL|PASS|insertion|skew|core|cell|macro|util|compliance|reserved|unpadded|trunk)' $(2) | head -40; \
+grep -E '^(check_|VDD|VSS|clk_core|hclk|clock_|FLOW|CHECK|FAIL|PASS|insertion|skew|core|cell|macro|util|compliance|reserved|unpadded|trunk)' $(2) | head -40; \
 test $$status -eq 0
 endef
