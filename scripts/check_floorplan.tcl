@@ -40,6 +40,27 @@ foreach inst [$block getInsts] {
     }
     default { fail "[$inst getName] has orientation [$inst getOrient]" }
   }
+  # The pin side must open onto a channel: no other macro may stand within a channel's
+  # width on that side.
+  if {[$inst getOrient] in {R90 R270}} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {100 * $dbu}]
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![[$other getMaster] isBlock]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+        continue
+      }
+      if {[$inst getOrient] eq "R90" && [$other_box xMin] >= [$box xMax] && [$other_box xMin] - [$box xMax] < $reach} {
+        fail "[$inst getName] faces [$other getName] across a gap, not a channel"
+      }
+      if {[$inst getOrient] eq "R270" && [$other_box xMax] <= [$box xMin] && [$box xMin] - [$other_box xMax] < $reach} {
+        fail "[$inst getName] faces [$other getName] across a gap, not a channel"
+      }
+    }
+  }
   if {[$inst getPlacementStatus] ne "FIRM"} {
     fail "[$inst getName] is not fixed"
   }
