@@ -243,15 +243,23 @@ straps. The supply pins are on TopMetal1. TopMetal2 belongs to the chip and stay
 * Upright, the SRAMs' Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``, 2.81 um
   wide at a 5.62 um pitch) run east to west. Each stripe gets a Metal5 strap along it in
   its legal gap, and TopMetal1 crosses those.
-* TopMetal1 carries one VDD and one VSS strap, 13.12 um wide, in every 98.4 um of width.
+* TopMetal1 carries one VDD and one VSS strap, 6.0 um wide, in every 100 um of width.
   The integration notes (section Power grid) give their positions and feed points.
+* Metal4 stitches of both nets, 0.6 um wide every 60 um, cross every rail. The ground
+  rails under reserved tracks and the power rails, which lie a track off their straps,
+  reach the grid through them.
 
 ``clk_core`` enters at the southwest corner. A trunk of large buffers on Metal5, as wide
 as a gap allows, runs east along the south band to the middle. There it splits so that
 every channel is reached through the same number of stages and a matched length. A
 Metal4 spine rises up each channel, and the clock gates and leaf clusters hang from it.
-The trunk is designed, not left to the tree builder. Skew over every sink, SRAM clock
-pins included, is held to 0.6 ns, and no clock offset is planned for the SRAMs. If the
+The trunk is designed, not left to the tree builder. As built, two trunk stages of 750 um
+reach the split and one more each spine. The clock gates hang from the spine taps with the
+registers, their trees are built first, each leaf tree holds 0.15 ns of skew, and a
+balance step adds trunk buffers ahead of early spines. This structure differs from the
+plan's nine trunk stages and separate gate taps, and has not been reviewed as an
+architecture change. Skew over every sink, SRAM clock pins included, is held to 0.6 ns,
+and no clock offset is planned for the SRAMs. If the
 read path later needs one, it is held to 0.15 ns. ``hclk`` has its own small tree from
 the north edge.
 
@@ -328,7 +336,8 @@ cell there, and we report hold slack by macro pin group.
 **Clock insertion.** About nine trunk stages, the clock gate and four or five leaf levels
 at a fanout of eight at most give 2.5 to 2.7 ns at the slow corner (estimate), against
 3.0 ns. Wire adds little on this stack (300 um of wide Metal5 adds a few ps), so the
-margin rests on the stage count.
+margin rests on the stage count. The routed block reads 2.64 ns of insertion and 0.23 ns
+of skew (run 04).
 
 **Accumulator width.** A pass sums at most 225 products of two 16-bit values, and
 225 x 65535^2 = 966,338,150,625 < 2^40 = 1,099,511,627,776, so 40 bits hold every sum

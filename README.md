@@ -9,35 +9,38 @@ AHB-Lite slave on its own clock sets it up. The block is one flat level on IHP S
 
 <img src="doc/layout.png" width="480" alt="routed cire: six upright SRAM columns, three channels">
 
-The routed block of run 03 (TopMetal1 supply straps shown): frame columns A0/B0 to A3/B3
+The routed block of run 04 (TopMetal1 supply straps shown): frame columns A0/B0 to A3/B3
 in the two rasterizer slices, the work banks and kernel RAM in the deconvolution slice.
 
-**Not signed off.** The figures below come from commit `9861bd2` (run 03). Open items
-are listed under Status and in `signoff/pending`.
+**Not signed off yet.** The whole sign-off run of run 04 gives SIGNOFF PASS (28 checks
+passed, DRC with the kit's main rules), but the project's compliance report still counts
+1,213 clock trunk segments below Metal4, where the rule asks for zero. The figures below
+come from commit `4a89148` (run 04, records in `runs/`).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 125 MHz (`clk_core`), 50 MHz (`hclk`) | setup WNS +0.433 ns, TNS 0 in the flow (slow corner, OCV 5%) | 03 |
-| hold | met in every mode, slow and fast | +0.120 ns in the flow | 03 |
-| setup and hold at sign-off, three modes, three corners | met | see `runs/03_balanced_tree.rst` | 03 |
-| event link budget | 3.2 ns in and out | constrained as given; sign-off `sdc` passes | 03 |
-| image link budget | 4.0 ns in and out | constrained as given; sign-off `sdc` passes | 03 |
-| AHB-Lite budget | 9 ns in and out | constrained as given; sign-off `sdc` passes | 03 |
-| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.638 ns | 03, `make check-clock` |
-| `clk_core` skew over every sink, SRAM clock pins included | at most 0.6 ns | 0.221 ns | 03, `make check-clock` |
-| static IR drop | at most 3% per rail | see `runs/03_balanced_tree.rst` | 03 |
-| clock trunk segments below Metal4 | 0 | **1,123** (open) | 03, `make check-compliance` |
-| block shapes on reserved Metal5 tracks | 0 | 0 | 03, `make check-compliance` |
-| unpadded cells of five or more signal pins | 0 | 0 | 03, `make check-compliance` |
-| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | bench `+test=workload` |
-| utilization | 61% at the start, 1.4:1 | 61.05% at the floorplan, 70.5% routed; core 2,976.48 x 2,124.36 um | 03 |
-| size | about 105,000 instances (estimate) | 128,861 cells synthesized, 154,048 placed (buffers, scan and repair included) | 01, 03 |
+| setup, three modes, slow corner, 5% OCV, extracted | met at 125 MHz and 50 MHz | +0.500 ns (func), +6.134 ns (shift, capture) | 04, sign-off `slack` |
+| hold, three modes, slow and fast | met | +0.127 ns (fast), +0.364 ns (slow) | 04, sign-off `slack` |
+| event link budget | 3.2 ns in and out | constrained as given, timed from the mean clock arrival | 04, sign-off `sdc`, `slack` |
+| image link budget | 4.0 ns in and out | as above | 04 |
+| AHB-Lite budget | 9 ns in and out | as above | 04 |
+| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.643 ns | 04, `make check-clock` |
+| `clk_core` skew over every sink, SRAM clock pins included | at most 0.6 ns | 0.234 ns | 04, `make check-clock` |
+| static IR drop | at most 3% per rail | 0.40% VDD, 0.30% VSS at the assumed TopMetal2 crossings | 04, sign-off `ir` |
+| clock trunk segments below Metal4 | 0 | **1,213** (open) | 04, `make check-compliance` |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 04, `make check-compliance` |
+| unpadded cells of five or more signal pins | 0 | 0 | 04, `make check-compliance` |
+| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes (8,192 lane-cycles) | 04, bench `+test=workload` |
+| utilization | 61% at the start, 1.4:1 | 61.1% at the floorplan, 70.6% routed | 04 |
+| size | about 105,000 instances (estimate) | 128,848 cells synthesized, 154,265 placed (buffers, scan and repair included) | 01, 04 |
+| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 04, sign-off `drc`, `lvs` |
+| power on the workload | (no target) | 220.4 mW, of which clock 67.5 mW and SRAMs 37.1 mW | 04, sign-off `power` |
 
 ## RTL freeze
 
-The RTL is frozen at commit `9861bd2` (files under `rtl/`, unchanged since `c26ed0d`).
+The RTL is frozen as of commit `c26ed0d`; no file under `rtl/` has changed since.
 From the first synthesis (run 01) the block has 3,860,270 um2 of cells and macros
 (1,829,356 um2 of macros). At 61% starting utilization and 1.4:1 that gives a core of
 2,976.48 x 2,124.36 um, snapped to the rows and sites, and a die of 3,007.20 x 2,154.60 um.
@@ -52,37 +55,43 @@ Closed:
   integration notes and the design review table (`doc/design_review.rst`).
 * Bit-exact reference model (`model/`) and generated cases (`tests/cases/`).
 * Full RTL at LANES = 8 and the self-checking testbench (12 runs, about 6 s in
-  Verilator); sign-off's bench, coverage (90% lines and branches) and mutants (28 of 30,
-  17 of 20 in control) pass.
-* Equivalence: the synthesized netlist and the final routed netlist are proved equal to
-  the RTL (`make equivalence`, `make ci-equivalence`).
-* The flow at full size through routing and a routed-timing ECO: no router violation,
-  setup and hold met in the flow, clock insertion and skew within target.
-* The project's own checks: floorplan, flow gate, clock, compliance, utilization, LEF
-  tracks, four-state reset simulation and a scan shift simulation through all 16 chains,
-  each seen to fail on a bad input (records in `runs/`).
+  Verilator); sign-off's bench, coverage and mutants (28 of 30, and 17 of 20 in control
+  logic) pass.
+* A whole sign-off run on the routed full-size block in all three modes and three
+  corners: SIGNOFF PASS (run 04). It ran in a separate checkout of the commit that had no
+  copy of the locked limits beside it, so its lock check printed N/A; the lock check
+  passes in this checkout.
+* Equivalence of the synthesized and of the final netlist with the RTL, in CI.
+* The project's own checks (floorplan, flow gate, clock, utilization, LEF tracks,
+  four-state reset simulation, scan shift simulation through all 16 chains) pass, and
+  each was seen to fail on a bad input (`runs/checks_seen_failing.rst`).
 * Hand-off views from the final database (`make handoff`).
+* RTL freeze, below.
 
 Open:
 
-* Clock trunk segments below Metal4: 1,123 short Metal2 and Metal3 jogs at buffer pins
-  remain after routing the trunks first on Metal4 and Metal5; the compliance report is not
-  zero.
-* The clock tree differs from the plan's (two trunk stages to the split, gates on the
-  spine taps). The change has not had a review of its own.
-* Sign-off items that run 03 left open stand in `signoff/pending`.
+* Clock trunk segments below Metal4: 1,213 short Metal2 and Metal3 jogs at trunk buffer
+  pins remain after routing the trunks first on Metal4 and Metal5. Listed in
+  `signoff/pending`.
+* The clock tree as built differs from the plan's (two trunk stages to the split, gates
+  on the spine taps) and has not had a review of its own as an architecture change.
+* DRC ran without the kit's extra rules, which sign-off leaves out below a release.
 * LANES = 4 is not available: the accumulation control and the sequencer are written for
   eight lanes. Against the requirements' 105,000 instances, LANES = 4 (about 88,000 cells,
   estimated) would come nearer than LANES = 8; against the locked planned size of 210,000,
   LANES = 8 is nearer.
-* The cell count is 23% over the plan, mainly from flip-flop tables (run 01).
+* The cell count is 24% over the plan, mainly from flip-flop tables (run 01).
 * Known weaknesses of the exponent rules (Arithmetic, section Error budget): a kernel with
   a zero quadrant gives a blank image, and a very light quadrant or a sharply falling
   ratio maximum costs precision.
 * The LEF abstract is written without merging shapes, so that the reserved tracks stay
   open, and is about 300 MB.
-* `frame_saturation`, a 67-million-cycle bench run, lies outside the sign-off bench; it is
-  run by `make bench-long`.
+* Five mutants survive; each was examined and found to change nothing that a legal input
+  can show at the ports (valid and group registers cleared on the first clock edge of
+  reset, a bank write grant no kernel size reaches, an SRAM read enable during writes, a
+  kernel-wait flag the one-at-a-time bridge cannot expose).
+* `frame_saturation`, a 67-million-cycle bench run that saturates a pixel, lies outside
+  the sign-off bench; `make bench-long` runs it (it passed in about 21 minutes).
 
 ## Building and testing
 
