@@ -56,6 +56,16 @@ figures are in the records.
      - 0
      - 6.32, 70.6%
 
+   * - 05 whole sign-off with the lock
+     - ``4a89148``
+     - whole sign-off of run 04's layout: SIGNOFF PASS, lock and record included
+     - +0.469
+     - 0
+     - +0.120
+     - 107
+     - 0
+     - 6.32, 70.6%
+
 Records: ``01_first_synthesis.rst``, ``02_first_route.rst``, ``03_balanced_tree.rst``,
-``04_power_stitches.rst``, and ``checks_seen_failing.rst`` for the project's own checks.
+``04_power_stitches.rst``, ``05_signoff_with_lock.rst``, and ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 04 that sign-off's record check compares.

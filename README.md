@@ -12,10 +12,11 @@ AHB-Lite slave on its own clock sets it up. The block is one flat level on IHP S
 The routed block of run 04 (TopMetal1 supply straps shown): frame columns A0/B0 to A3/B3
 in the two rasterizer slices, the work banks and kernel RAM in the deconvolution slice.
 
-**Not signed off yet.** The whole sign-off run of run 04 gives SIGNOFF PASS (28 checks
-passed, DRC with the kit's main rules), but the project's compliance report still counts
-1,213 clock trunk segments below Metal4, where the rule asks for zero. The figures below
-come from commit `4a89148` (run 04, records in `runs/`).
+**Not signed off yet.** A whole sign-off run on the routed block gives SIGNOFF PASS
+(run 05: 30 checks passed, lock and record included, DRC with the kit's main rules), but
+the project's compliance report still counts 1,213 clock trunk segments below Metal4,
+where the rule asks for zero. The figures below come from commit `4a89148` (runs 04 and
+05, records in `runs/`).
 
 ## Targets
 
@@ -58,9 +59,7 @@ Closed:
   Verilator); sign-off's bench, coverage and mutants (28 of 30, and 17 of 20 in control
   logic) pass.
 * A whole sign-off run on the routed full-size block in all three modes and three
-  corners: SIGNOFF PASS (run 04). It ran in a separate checkout of the commit that had no
-  copy of the locked limits beside it, so its lock check printed N/A; the lock check
-  passes in this checkout.
+  corners: SIGNOFF PASS with 30 checks passed (run 05).
 * Equivalence of the synthesized and of the final netlist with the RTL, in CI.
 * The project's own checks (floorplan, flow gate, clock, utilization, LEF tracks,
   four-state reset simulation, scan shift simulation through all 16 chains) pass, and
