@@ -311,6 +311,13 @@ inset by 7.68 um on the sides and 7.56 um at the bottom and holds 551 rows
 (2,924.64 x 2,082.78 um, 6.09 mm2, 61.2%). The requirements estimate 5.2 mm2. We start
 from the larger figure and fix the outline at RTL freeze from the measured area.
 
+At RTL freeze the first synthesis gave 3.86 mm2 of cells and macros. At 61% and 1.4:1
+that is a core of 562 rows of 6,201 sites (2,976.48 x 2,124.36 um). The core is inset by
+15.36 um on the sides, 15.12 um at the bottom and 15.96 um at the top, so the die is
+3,007.20 x 2,155.44 um. The bottom inset is a whole number of rows and of reserved
+pitches, which puts every row on a reserved track. The die height is 1,283 reserved
+pitches of 1.68 um, and that keeps the reserved tracks on the chip's after an MX flip.
+
 **Columns and channels.** Two macros and three halos of 7.56 um take 1.59 mm of the core
 height, which leaves about 0.49 mm for the north and south bands. Six columns take
 1.15 mm of the width, and the channels and side bands share the remaining 1.78 mm. The

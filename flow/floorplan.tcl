@@ -14,7 +14,7 @@ set row_height  3.78
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set die_height  [expr {$core_height + $core_margin_y + $core_margin_top}]
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]

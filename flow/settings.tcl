@@ -13,6 +13,7 @@ set core_rows                  562
 set core_sites                 6201
 set core_margin_x              15.36
 set core_margin_y              15.12      ;# whole rows and whole reserved-track periods
+set core_margin_top            15.96      ;# die height of 1,283 reserved pitches, for an MX flip
 set signal_layers              Metal1-Metal5
 set pin_hor_layer              Metal3
 set pin_ver_layer              Metal4

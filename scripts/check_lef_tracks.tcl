@@ -44,4 +44,12 @@ if {$rects == 0} {
   exit 1
 }
 puts "check_lef_tracks: $hits of $rects $reserved_layer rectangles touch a reserved track"
-exit [expr {$hits > 0}]
+
+# An MX flip keeps the reserved tracks on the chip's only if the height is whole pitches.
+set height [expr {round($size_y * $units)}]
+set off_grid [expr {$height % $reserved_pitch}]
+puts [format "check_lef_tracks: height %.2f um, %.2f reserved pitches" $size_y [expr {$height / double($reserved_pitch)}]]
+if {$off_grid != 0} {
+  puts "check_lef_tracks: the height is not a whole number of reserved pitches"
+}
+exit [expr {$hits > 0 || $off_grid != 0}]

@@ -59,3 +59,10 @@ load_ff = 20.0
 figure = "event_lane_cycles"
 value = "bench_event_cycles * bench_lanes"
 max = 8192
+
+# OUTLINE
+# Fixed at RTL freeze: 61% starting utilization at 1.4:1 over the first synthesis.
+[[goal]]
+figure = "die_area_um2"
+min = 6476000
+max = 6482000

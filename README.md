@@ -44,7 +44,8 @@ where the rule asks for zero. The figures below come from commit `4a89148` (runs
 The RTL is frozen as of commit `c26ed0d`; no file under `rtl/` has changed since.
 From the first synthesis (run 01) the block has 3,860,270 um2 of cells and macros
 (1,829,356 um2 of macros). At 61% starting utilization and 1.4:1 that gives a core of
-2,976.48 x 2,124.36 um, snapped to the rows and sites, and a die of 3,007.20 x 2,154.60 um.
+2,976.48 x 2,124.36 um, snapped to the rows and sites, and a die of 3,007.20 x 2,155.44 um,
+whose height is 1,283 pitches of the reserved Metal5 tracks.
 That outline is fixed in `flow/settings.tcl`. After freeze an RTL change needs a reason
 from a report, a review or a failing test.
 
