@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/cire.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/cire.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # FLOW AT FULL SIZE
 step synthesis make synth

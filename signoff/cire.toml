@@ -76,8 +76,9 @@ reason = "scan_mode bypasses the reset synchronizer, and the tester drives the p
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # DECKS
-# The extra rules run on one core and take over an hour on a die of this size; a release
-# run includes them.
+# The extra rules run on one core and take over an hour on a die of this size. A release run
+# of a block over 10,000 cells leaves them out as well, so they are run once on the closing
+# layout with this switch set to true and recorded in runs/.
 [decks]
 extra_rules = false
 
