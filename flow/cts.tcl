@@ -206,6 +206,14 @@ foreach name $trunk_nets {
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
+
+# TRUNK CELLS OFF THE STITCHES
+source $flow_dir/trunk_stacks.tcl
+set moved [clear_trunk_cells [clock_trunk_nets] [[[lindex [$block getRows] 0] getSite] getWidth] 12]
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 report_clock_skew -digits 3

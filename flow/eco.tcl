@@ -53,6 +53,13 @@ repair_routed_timing -rounds 3 -hold_margin $hold_margin \
 repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
 
+# TRUNK STACKS
+source $flow_dir/trunk_stacks.tcl
+if {[mend_trunk_stacks [clock_trunk_nets]] > 0} {
+  detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
+  mend_trunk_stacks [clock_trunk_nets]
+}
+
 # FILL
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -7,9 +7,8 @@ source $rules_dir/reserved_tracks.tcl
 set_dont_use $dont_use_cells
 
 # CLOCK TRUNKS
-# The trunk nets keep to the two top signal layers and are routed first, which leaves their
-# pins the most room for via stacks. Access vias up to Metal3 stay inside the pins, so that
-# fewer stacks step aside on Metal2 or Metal3.
+# The trunk nets keep to the two top signal layers and are routed first, from the via
+# stacks laid on their pins just before detailed routing.
 set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
 set_net_routing -layers [join $clock_trunk_layers -] $trunk_names
 
@@ -32,6 +31,10 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
+source $flow_dir/trunk_stacks.tcl
+if {[lay_trunk_stacks [clock_trunk_nets]] > 0} {
+  error "trunk pins without room for a via stack"
+}
 set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
 detailed_route -first_nets $trunk_names -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal3 -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 check_antennas
@@ -45,15 +48,3 @@ write_spef $build_dir/route.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-
-# ABSTRACT
-# The reserved-track blockages are the block's own routing rule, not part of its view: the
-# chip routes its buses on those tracks, so they leave the abstract open. Shapes are not
-# grown into merged blocks, since a merged obstruction would cover the tracks again.
-set reserved [[ord::get_db_tech] findLayer $reserved_layer]
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $reserved} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-write_abstract_lef -bloat_factor 0 $build_dir/cire.lef
