@@ -68,7 +68,7 @@
       "+test=ratio_limits +seed=7",
       "+test=kernel_change +seed=8",
       "+test=k15 +seed=9",
-      "+test=stalls +seed=10",
+      "+test=reset_assertion +seed=10",
       "+test=resets +seed=11"
     ]
   },

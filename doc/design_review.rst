@@ -22,7 +22,7 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - serious
      - ``img_ready`` and the AHB address-phase controls pass one level of logic into the
        enable or D input of an edge register. Every other port stays registered.
-     - ``stalls`` (two seeds): random ``img_ready`` stalls up to 1,500 cycles, AHB bursts
+     - ``stalls``: random ``img_ready`` stalls up to 1,500 cycles, AHB bursts
        with wait states, IDLE, BUSY and ERROR; every run checks each beat once, in order
    * - R2
      - Pass two taken as correlation with the flipped kernel is pass one again. A point

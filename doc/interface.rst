@@ -393,7 +393,10 @@ in any order.
 Each domain sees the other's reset through a two-flop synchronizer, for assertion and
 release alike. While it sees the other domain in reset, it clears its end of the clock
 bridge on its own clock edge and takes no request, acknowledge or interrupt across it.
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The outputs take their
+reset values as soon as the reset falls, without waiting for a clock edge: ``evt_ready``
+and ``img_valid`` are 0 in ``core_rst_n``, and ``ahb_hreadyout`` is 1, ``ahb_hresp`` OKAY
+and ``irq`` 0 in ``hresetn``.
 
 .. list-table::
    :header-rows: 1

@@ -160,6 +160,14 @@ module cire_tb;
 
   always @(posedge clk_core) cycle <= cycle + 1;
 
+  localparam real HCLK_PERIOD = 20.007;
+
+  real core_rise_time = 0.0;
+  real hclk_rise_time = 0.0;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+  always @(posedge hclk) hclk_rise_time = $realtime;
+
   // EVENT LINK DRIVER
   longint evt_taken_cycle [0:63];
   int     evt_taken = 0;
@@ -338,6 +346,18 @@ module cire_tb;
     end
   end
 
+  // DECONVOLUTION TIME
+  longint close_cycle = 0;
+  longint header_cycle = 0;
+  bit     header_watch = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (header_watch && img_valid) begin
+      header_cycle = cycle;
+      header_watch = 1'b0;
+    end
+  end
+
   // AHB-LITE MASTER
   localparam int AHB_MAX = 16;
 
@@ -354,6 +374,7 @@ module cire_tb;
   logic [31:0] r_rdata       [0:AHB_MAX-1];
   int          r_waits       [0:AHB_MAX-1];
   int          r_status      [0:AHB_MAX-1];
+  longint      r_cycle       [0:AHB_MAX-1];   // clk_core cycle in which the response ended
   int          q_count = 0;
   bit          bus_ready;
   bit          ahb_go = 1'b0;
@@ -493,6 +514,7 @@ module cire_tb;
             r_rdata[data] = ahb_hrdata;
             r_waits[data] = waits;
             r_status[data] = S_DONE;
+            r_cycle[data] = cycle;
             error_first = 1'b0;
           end else begin
             if (ahb_hresp) begin
@@ -846,6 +868,8 @@ module cire_tb;
     expect_result(frame);
     target = results_done + 1;
     close_frame();
+    close_cycle = r_cycle[0];
+    header_watch = 1'b1;
     read_status(status_after);
     if (!status_after[ST_BUSY]) fail("ENGINE_BUSY low after an accepted CLOSE");
     wait_counting(!status_before[ST_COUNTING_B]);
@@ -1391,6 +1415,243 @@ module cire_tb;
     run_frame(1, 1, events_total);
   endtask
 
+  // Cycles from the end of the CLOSE write to the first offer of the header beat, divided by the
+  // two passes of each iteration. The kernel sums, frame swap and estimate fill are included, so
+  // the figure is a little above one pass. A pass takes at least 512 x K x K cycles, and we allow
+  // 1% over the requirements' 116,000 at K = 15.
+  task automatic report_pass_length();
+    longint passes;
+    longint pass_cycles;
+    longint least;
+    passes = 2 * longint'(rec(0, R_ITERATIONS));
+    pass_cycles = (header_cycle - close_cycle) / passes;
+    least = 512 * longint'(rec(0, R_K)) * longint'(rec(0, R_K));
+    note($sformatf("header beat offered %0d cycles after the CLOSE write, %0d passes at K = %0d",
+                   header_cycle - close_cycle, passes, rec(0, R_K)));
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+    if (rec(0, R_K) != 64'd15) fail($sformatf("pass length measured at K = %0d, not 15", rec(0, R_K)));
+    if (header_cycle <= close_cycle) fail("no header beat seen after the CLOSE write");
+    else if (pass_cycles < least || pass_cycles > 64'd117_160)
+      fail($sformatf("one pass takes %0d cycles, outside %0d to 117160", pass_cycles, least));
+  endtask
+
+  // RESET ASSERTION IN TRAFFIC
+  // Moves to a point of a clk_core cycle with evt_ready high that lies at least 1 ns after and
+  // 3 ns before every rising edge of either clock.
+  task automatic quiet_point(string what);
+    real next_core;
+    real next_hclk;
+    real point;
+    for (int tries = 0; tries < 64; tries++) begin
+      @(posedge clk_core);
+      #0.5;
+      if (evt_ready) begin
+        next_core = core_rise_time + 2.0 * core_half;
+        next_hclk = hclk_rise_time + HCLK_PERIOD;
+        for (real offset = 1.0; core_rise_time + offset <= next_core - 3.0; offset += 0.25) begin
+          point = core_rise_time + offset;
+          if (point >= $realtime
+              && ((point >= hclk_rise_time + 1.0 && point <= next_hclk - 3.0)
+                  || (point >= next_hclk + 1.0 && point <= next_hclk + HCLK_PERIOD - 3.0))) begin
+            #(point - $realtime);
+            return;
+          end
+        end
+      end
+    end
+    fail({what, ": no clk_core cycle with evt_ready high away from both clocks' edges"});
+  endtask
+
+  task automatic expect_level(string what, string port, logic value, logic expected);
+    if (value !== expected)
+      fail($sformatf("%s: %s is %b 1 ns after the reset fell, expected %b", what, port, value, expected));
+  endtask
+
+  task automatic wait_offer(string what);
+    longint start;
+    start = cycle;
+    while (!img_valid && cycle - start < 100_000) @(posedge clk_core);
+    if (!img_valid) fail({what, ": no image beat offered"});
+  endtask
+
+  // Expects the interrupt of a new result and leaves it pending.
+  task automatic keep_interrupt(string what);
+    repeat (10) @(posedge hclk);
+    if (!irq) fail({what, ": irq low after the result was sent"});
+    irq_allowed--;
+  endtask
+
+  // Asserts core_rst_n, hresetn or both between clock edges while an event beat is offered with
+  // evt_ready high, an image beat is held with img_ready low and a core-side read waits on the
+  // AHB. Each output is checked 1 ns later, before any clock edge.
+  task automatic assert_in_traffic(bit core, bit bus, logic [95:0] beat, ref int events_total);
+    string what;
+    logic valid_before;
+    logic last_before;
+    logic [63:0] data_before;
+    logic irq_before;
+    real length;
+    what = core && bus ? "both resets" : core ? "core_rst_n alone" : "hresetn alone";
+    length = 160.0 + 20.0 * $urandom_range(3, 0);
+    fork
+      begin
+        q_count = 0;
+        ahb_push(A_STATUS, 1'b0, 32'h0, ANY, {what, ": STATUS read across the reset"});
+        ahb_run();
+      end
+      begin
+        @(negedge hclk);
+        while (ahb_hreadyout !== 1'b0) @(negedge hclk);
+        quiet_point(what);
+        if (ahb_hreadyout !== 1'b0) fail({what, ": the AHB read was no longer waiting"});
+        if (img_valid !== 1'b1 || img_ready !== 1'b0) fail({what, ": no image beat held on the link"});
+        if (irq !== 1'b1) fail({what, ": irq low before the reset"});
+        evt_valid = 1'b1;
+        evt_data = beat;
+        valid_before = img_valid;
+        last_before = img_last;
+        data_before = img_data;
+        irq_before = irq;
+        if (core) core_rst_n = 1'b0;
+        if (bus) hresetn = 1'b0;
+        note({what, " asserted"});
+        #1.0;
+
+        // core side: cleared at once, or untouched by hresetn alone
+        expect_level(what, "evt_ready", evt_ready, !core);
+        expect_level(what, "img_valid", img_valid, core ? 1'b0 : valid_before);
+        if (!core && (img_data !== data_before || img_last !== last_before))
+          fail({what, ": img_data or img_last changed"});
+
+        // hclk side: cleared at once, or untouched until the synchronizer sees the core reset
+        expect_level(what, "ahb_hreadyout", ahb_hreadyout, bus);
+        expect_level(what, "ahb_hresp", ahb_hresp, 1'b0);
+        expect_level(what, "irq", irq, bus ? 1'b0 : irq_before);
+
+        if (!core) begin
+          @(posedge clk_core);
+          @(negedge clk_core);
+          evt_valid = 1'b0;
+          events_total++;
+        end
+        if (core && bus) begin
+          fork
+            begin
+              #(length);
+              @(negedge clk_core);
+              evt_valid = 1'b0;
+              core_rst_n = 1'b1;
+              core_release_cycle = cycle;
+            end
+            begin
+              #(length);
+              @(negedge hclk);
+              hresetn = 1'b1;
+            end
+          join
+          events_since_reset = 0;
+        end else if (core) begin
+          #(length);
+          @(negedge clk_core);
+          evt_valid = 1'b0;
+          core_rst_n = 1'b1;
+          core_release_cycle = cycle;
+          events_since_reset = 0;
+        end else begin
+          #(length);
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      end
+    join
+    if (core && !bus && r_status[0] != S_DONE) fail({what, ": the AHB read did not end"});
+    else if (core && !bus) note($sformatf("%s: the AHB read ended with %s", what, r_resp[0] ? "ERROR" : "OKAY"));
+    if (bus && r_status[0] == S_DONE) fail({what, ": the AHB read ended inside the hclk reset"});
+    events_idle();
+  endtask
+
+  task automatic test_reset_assertion();
+    int events_total;
+    int target;
+    logic [95:0] beat;
+    events_total = 0;
+    load_case("resets");
+    power_on();
+    enable_irq();
+    load_tables(0);
+    ready_mode = READY_RANDOM;
+
+    // frame 0, whose interrupt stays pending
+    load_kernel(0);
+    set_frame_config(0);
+    send_frame_events(0, 0);
+    events_total += int'(rec(0, R_EVENT_COUNT));
+    settle_events();
+    irq_allowed++;
+    expect_result(0);
+    close_frame();
+    wait_results(1, 64'd2_000_000);
+    wait_not_busy(2000);
+    check_frame_registers(0, 1, events_total, "frame 0");
+    check_flags(0, 32'h0, "frame 0");
+    keep_interrupt("frame 0");
+
+    // core reset alone, while an empty frame's result is held
+    ready_mode = READY_HOLD;
+    close_frame();
+    wait_offer("empty frame");
+    beat = events_mem[int'(rec(1, R_EVENT_START))];
+    assert_in_traffic(1'b1, 1'b0, beat, events_total);
+    repeat (6) @(negedge hclk);
+    reg_check(A_STATUS, 32'h4, 32'h1F07, "STATUS after core_rst_n alone");
+    reg_check(A_IRQ, 32'h3, 32'hFFFF_FFFF, "IRQ register kept through core_rst_n alone");
+    wait_core_ready();
+    reg_check(A_EVENT_COUNT, 32'h0, 32'hFFFF_FFFF, "EVENT_COUNT after an event offered through the core reset");
+
+    // hclk reset alone, while frame 1's result is held
+    events_total = 0;
+    load_tables(int'(rec(1, R_TABLE_SET)));
+    load_kernel(1);
+    set_frame_config(1);
+    send_frame_events(1, 0);
+    events_total += int'(rec(1, R_EVENT_COUNT));
+    settle_events();
+    close_frame();
+    wait_offer("frame 1");
+    assert_in_traffic(1'b0, 1'b1, beat, events_total);
+    repeat (2) @(negedge hclk);
+    reg_check(A_IRQ, 32'h0, 32'hFFFF_FFFF, "IRQ register after hresetn alone");
+    enable_irq();
+    irq_allowed++;
+    expect_result(1);
+    target = results_done + 1;
+    ready_mode = READY_RANDOM;
+    wait_results(target, 64'd2_000_000);
+    wait_not_busy(2000);
+    check_frame_registers(1, 1, events_total, "frame 1 across hresetn");
+    check_flags(1, 32'h0, "frame 1 across hresetn");
+    keep_interrupt("frame 1");
+
+    // both resets together, while the next frame's result is held
+    ready_mode = READY_HOLD;
+    close_frame();
+    wait_offer("frame after frame 1");
+    assert_in_traffic(1'b1, 1'b1, beat, events_total);
+    repeat (6) @(negedge hclk);
+    reg_check(A_IRQ, 32'h0, 32'hFFFF_FFFF, "IRQ after both resets");
+    reg_check(A_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after both resets");
+    reg_check(A_STATUS, 32'h4, 32'h1F07, "STATUS after both resets");
+    enable_irq();
+    wait_core_ready();
+    reg_check(A_EVENT_COUNT, 32'h0, 32'hFFFF_FFFF, "EVENT_COUNT after an event offered through both resets");
+
+    // a clean frame after all three
+    events_total = 0;
+    load_tables(0);
+    ready_mode = READY_RANDOM;
+    run_frame(0, 1, events_total);
+  endtask
+
   task automatic test_kernel_change();
     int events_total;
     events_total = 0;
@@ -1440,7 +1701,7 @@ module cire_tb;
 
     case (test)
       "workload", "stalls", "asymmetric", "flat", "ratio_limits", "k15", "frame_saturation", "core_reset",
-      "refusals", "resets", "kernel_change": started = 1'b1;
+      "refusals", "resets", "reset_assertion", "kernel_change": started = 1'b1;
       default: begin
         fail({"unknown test ", test});
         finish();
@@ -1488,6 +1749,7 @@ module cire_tb;
     wait (started);
     if (test == "k15") begin
       test_single("k15");
+      report_pass_length();
       finish();
     end
   end
@@ -1516,6 +1778,13 @@ module cire_tb;
     wait (started);
     if (test == "resets") begin
       test_resets();
+      finish();
+    end
+  end
+  initial begin
+    wait (started);
+    if (test == "reset_assertion") begin
+      test_reset_assertion();
       finish();
     end
   end
