@@ -169,7 +169,7 @@ check-fourstate:
 	bash scripts/fourstate.sh
 
 picture: $(LAYOUT)/$(FINAL_STAGE).done
-	env CIRE_DEF=$(LAYOUT)/$(FINAL_STAGE).def CIRE_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/picture.tcl > $(LAYOUT)/picture.log 2>&1
+	env CIRE_DEF=$(LAYOUT)/$(FINAL_STAGE).def CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(LAYOUT)/picture.log 2>&1 || { tail -5 $(LAYOUT)/picture.log; exit 1; }
 
 .PHONY: power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
 
