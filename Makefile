@@ -150,14 +150,18 @@ check-flow: $(LAYOUT)/$(LAST_STAGE).done
 check-clock: $(LAYOUT)/$(FINAL_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/clock_report.tcl,$(LAYOUT)/clock_report.log)
 
+# Stage by stage arrivals of the clock tree, for the Clock tree part of the specification
+clock-stages: $(LAYOUT)/$(FINAL_STAGE).done
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF=$(LAYOUT)/$(FINAL_STAGE).spef \
+	  $(call layout_check,scripts/clock_stages.tcl,$(LAYOUT)/clock_stages.log)
+
 check-compliance: $(LAYOUT)/$(FINAL_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/compliance.tcl,$(LAYOUT)/compliance.log)
 
 check-utilization: $(LAYOUT)/$(FINAL_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/utilization.tcl,$(LAYOUT)/utilization.log)
 
-check-lef: $(LAYOUT)/route.done
-	env CIRE_LEF=$(LAYOUT)/cire.lef CIRE_BUILD=$(LAYOUT) tclsh scripts/check_lef_tracks.tcl
+check-lef: $(HANDOFF)/$(TOP).lef
 
 # Sign-off feeds the grid where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps; the points follow the final layout and are committed.
@@ -171,7 +175,7 @@ check-fourstate:
 picture: $(LAYOUT)/$(FINAL_STAGE).done
 	env CIRE_DEF=$(LAYOUT)/$(FINAL_STAGE).def CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(LAYOUT)/picture.log 2>&1 || { tail -5 $(LAYOUT)/picture.log; exit 1; }
 
-.PHONY: power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
+.PHONY: clock-stages power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)

@@ -97,5 +97,7 @@ by a power stitch, when the router came to it. The fix follows in run 07: move t
 cells off the stitches, lay every trunk pin's stack before detailed routing, and mend in
 the ECO stage any stack that the router moves.
 
-Not checked: the detours of the balance buffers were not looked at one by one, since the
-stacks remove their cause too.
+The balance-buffer detours (24 segments) are nearly all on ``clk_tap_1``, spine 1's wire
+from its last balance buffer up to the tree root, which the router laid on Metal2 and
+Metal3 (456 and 61 um) although the net had the trunk layers and the wide-wire rule. That
+was found with ``scripts/clock_stages.tcl``, after this table.
