@@ -25,12 +25,59 @@ None of the bad inputs is kept in the repository.
      - the routed database of run 03
      - ``clock_trunk_segments_below_Metal4 1123``, exit 1; the reserved-track count read
        26,299 with the grid's track phase shifted by one track
+   * - compliance, via landings against wires (``make check-compliance``)
+     - two copies of the ECO database of run 07, one with a made-up Via1, a 0.42 um
+       Metal2 jog and a Via2 added to the trunk net ``clknet_7_51__f_clk_tap_1``, one with
+       a straight Via1-Via2-Via3 stack with minimum-area patches added at the same point
+     - the jog gave ``clock_trunk_segments_below_Metal4 1`` and exit 1; the stack gave 0
+       segments, two more landings (11,186) and exit 0
    * - utilization (``make check-utilization``)
      - the floorplan database of run 03, before placement
      - ``utilization: 128848 instances are not placed``, exit 1
    * - LEF tracks (``make check-lef``)
      - the abstract of run 03 checked against reserved tracks shifted by one Metal5 track
      - ``11795 of 25212 Metal5 rectangles touch a reserved track``, exit 1
+   * - LEF tracks, outline height (``make check-lef``)
+     - the abstract of the routed database at the earlier outline, 2,154.60 um high
+     - ``height 2154.60 um, 1282.50 reserved pitches`` and ``the height is not a whole
+       number of reserved pitches``, exit 1
+   * - LEF tracks on the hand-off abstract (``make handoff-lef``)
+     - a copy of the abstract of the power-grid database at the 2,155.44 um outline, with
+       the Metal5 strip from y = 168.31 to 169.37 um moved down by 0.84 um onto the
+       reserved track at 168.00 um
+     - ``1 of 1283 Metal5 rectangles touch a reserved track``, exit 1; the abstract as
+       written gave 0 of 1283 and exit 0
+   * - abstract writer (``make handoff-lef``)
+     - a copy of the same database with a 0.2 um VDD wire added on Metal5 from
+       y = 168.20 to 168.40 um, clear of the reserved track at 168.00 um but inside its
+       spacing
+     - ``1 within the spacing of a reserved track`` with the wire's corners, exit 1 and no
+       abstract
+   * - abstract read-back (``make handoff-lef``)
+     - copies of the abstract of the routed database, one with the macro's site renamed to
+       a site that the kit lacks, one with the design rule widths taken off the
+       obstructions
+     - ``cire has no site`` after the reader's own warning, and ``1824 obstruction
+       rectangles have no design rule width``, exit 1 both times
+   * - timing model arcs (``make handoff-liberty``)
+     - copies of the hand-off Liberty of run 04's layout, one with a setup arc removed and
+       an ``hclk`` arc moved to ``clk_core``, one with the slow model given as the fast one
+     - 2 faults (a port without its arc, an arc between the clocks), and 4 corner-order
+       faults, exit 1 both times
+   * - model against the routed block (``make handoff-compare``)
+     - the fast model's figures replaced by the slow model's
+     - a difference of 2.08 ns against the 0.010 ns bound, exit 1
+   * - hand-off constraints (``make handoff-sdc``)
+     - copies of the ``func`` file with a port name misspelled, with the output delays
+       removed, with one pattern that matches nothing, and the slow file timed at the fast
+       corner
+     - an unmatched pattern, 66 unconstrained endpoints, one unmatched pattern, and 451
+       port slacks that differ from the project's constraints, exit 1 each time
+   * - scan chain order (``make handoff-netlist``, ``make scan-shift``)
+     - an order file with two flops swapped, one with two chains' ports swapped, and a
+       layout chain list with two flops swapped
+     - the shift simulation fails on the first two, and the netlist writer stops on the
+       third because the traced chain differs from the layout's list
    * - four-state simulation (``make check-fourstate``)
      - a copy of the RTL with ``img_valid`` left out of its reset
      - ``img_valid is x`` from cycle 43, ``FOURSTATE FAIL 3844 errors``

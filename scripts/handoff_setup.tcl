@@ -27,7 +27,20 @@ proc read_corner_liberty {corner args} {
   }
 }
 
+proc read_kit_lef {} {
+  read_lef $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach macro $::macros {
+    read_lef $::kit/sg13g2_sram/lef/$macro.lef
+  }
+}
+
 # DATABASE
+# The views are written from the layout database. The checks of the views read the
+# written netlist and parasitics instead, and name no database.
+if {![info exists ::env(CIRE_DB)]} {
+  return
+}
 read_db $::env(CIRE_DB)
 set block [ord::get_db_block]
 

@@ -2,12 +2,22 @@ source [file join [file dirname [file normalize [info script]]] handoff_setup.tc
 set corner $::env(CIRE_CORNER)
 set scale [corner_setting $corner capacitance]
 
-if {[routed_nets] == 0} {
-  error "hand-off: $::env(CIRE_DB) has no routed net, so it has no parasitics to extract"
+# The routed DEF is extracted by OpenROAD's own extractor with the kit's rules, which is
+# what sign-off extracts with, so the models and the chip see the block's sign-off wires.
+read_kit_lef
+read_def $::env(CIRE_DEF)
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed == 0} {
+  error "hand-off: $::env(CIRE_DEF) has no routed net, so it has no parasitics to extract"
 }
 
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(CIRE_VIEW)
 
 # CORNER SCALE

@@ -63,26 +63,45 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
+  // FLOP PROBES
+  // The build writes one probe a flop, in the order file's order: PROBES and probe[i], the
+  // Q output of the flop on line i.
+`include "scan_order_probes.svh"
+
   // CHAIN DESCRIPTION
-  // One line a flop: chain, clock, position, instance. Positions must run from 0 without gaps.
+  // The order file gives one line for each chain (chain, length, scan_in port, scan_out
+  // port, clock) and one for each flop (chain, position, instance), position 0 next to
+  // scan_in. Positions must run from 0 without gaps and end at the chain's length.
   int    length [CHAINS];
+  int    declared [CHAINS];
+  int    in_port [CHAINS];
+  int    out_port [CHAINS];
   bit    on_hclk [CHAINS];
   string clock_name [CHAINS];
   int    longest;
+  int    flop_position [$];
+  int    chain_flops [CHAINS][$];
 
   task automatic read_chains(input string path);
     int    file;
     string line;
+    string word;
     int    chain;
-    string clock;
+    int    count;
     int    position;
+    string in_name;
+    string out_name;
+    string clock;
     string flop_name;
     int    fields;
     int    lines;
 
     file = $fopen(path, "r");
     if (file == 0) begin
-      $fatal(1, "scan shift: cannot open chain description %s", path);
+      $fatal(1, "scan shift: cannot open chain order %s", path);
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      declared[c] = -1;
     end
     lines = 0;
     while ($fgets(line, file)) begin
@@ -90,47 +109,73 @@ module scan_shift_tb;
       if (line.len() == 0 || line[0] == "#" || line == "\n") begin
         continue;
       end
-      fields = $sscanf(line, "%d %s %d %s", chain, clock, position, flop_name);
-      if (fields != 4 || chain < 0 || chain >= CHAINS) begin
+      if ($sscanf(line, "%s", word) == 1 && word == "chain") begin
+        fields = $sscanf(line, "chain %d %d %s %s %s", chain, count, in_name, out_name, clock);
+        if (fields != 5 || chain < 0 || chain >= CHAINS || declared[chain] >= 0) begin
+          $fatal(1, "scan shift: line %0d of %s does not parse: %s", lines, path, line);
+        end
+        if ($sscanf(in_name, "scan_in[%d]", in_port[chain]) != 1 ||
+            $sscanf(out_name, "scan_out[%d]", out_port[chain]) != 1 ||
+            in_port[chain] < 0 || in_port[chain] >= CHAINS ||
+            out_port[chain] < 0 || out_port[chain] >= CHAINS) begin
+          $fatal(1, "scan shift: chain %0d names ports %s and %s", chain, in_name, out_name);
+        end
+        if (clock != "clk_core" && clock != "hclk") begin
+          $fatal(1, "scan shift: chain %0d names clock %s", chain, clock);
+        end
+        declared[chain] = count;
+        clock_name[chain] = clock;
+        on_hclk[chain] = (clock == "hclk");
+        continue;
+      end
+      fields = $sscanf(line, "%d %d %s", chain, position, flop_name);
+      if (fields != 3 || chain < 0 || chain >= CHAINS) begin
         $fatal(1, "scan shift: line %0d of %s does not parse: %s", lines, path, line);
       end
-      if (clock != "clk_core" && clock != "hclk") begin
-        $fatal(1, "scan shift: chain %0d names clock %s", chain, clock);
+      if (declared[chain] < 0) begin
+        $fatal(1, "scan shift: chain %0d lists flops before its own line", chain);
       end
       if (position != length[chain]) begin
         $fatal(1, "scan shift: chain %0d lists position %0d where %0d was due", chain, position, length[chain]);
       end
-      if (length[chain] > 0 && clock != clock_name[chain]) begin
-        $fatal(1, "scan shift: chain %0d changes clock at position %0d", chain, position);
-      end
-      clock_name[chain] = clock;
-      on_hclk[chain] = (clock == "hclk");
+      chain_flops[chain].push_back(flop_position.size());
+      flop_position.push_back(position);
       length[chain]++;
     end
     $fclose(file);
 
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (length[c] == 0) begin
+      if (declared[c] < 0) begin
         $fatal(1, "scan shift: chain %0d is missing from %s", c, path);
+      end
+      if (length[c] != declared[c] || length[c] == 0) begin
+        $fatal(1, "scan shift: chain %0d declares %0d flops and lists %0d", c, declared[c], length[c]);
+      end
+      for (int d = 0; d < c; d++) begin
+        if (in_port[d] == in_port[c] || out_port[d] == out_port[c]) begin
+          $fatal(1, "scan shift: chains %0d and %0d share a port", d, c);
+        end
       end
       if (length[c] > longest) begin
         longest = length[c];
       end
     end
+    if (flop_position.size() != PROBES) begin
+      $fatal(1, "scan shift: %s lists %0d flops, the probes name %0d", path, flop_position.size(), PROBES);
+    end
   endtask
 
   // PATTERN
-  // 0011 repeated, started one bit later on each chain, with one inverted bit whose place
-  // also moves with the chain number. The inverted bit makes the pattern aperiodic, so a
-  // chain that is longer or shorter by any multiple of four still fails.
+  // A hash of chain and bit, so that a chain of another length, a swapped pair of flops or
+  // two chains on swapped ports all show.
   function automatic logic pattern(input int chain, input int bit_index);
-    logic value;
-    value = ((bit_index + chain) >> 1) & 1;
-    if (bit_index == 8 + 3 * chain) begin
-      value = ~value;
-    end
-    return value;
+    logic [31:0] value;
+    value = (bit_index + 1) * 32'h9E3779B1 + (chain + 1) * 32'h85EBCA6B;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B3C6D;
+    value = value ^ (value >> 13);
+    return value[16];
   endfunction
 
   // CLOCKS
@@ -148,10 +193,14 @@ module scan_shift_tb;
 
   // SHIFT AND COMPARE
   // scan_in changes and scan_out is sampled on the falling edge of the chain's clock. After
-  // rising edge k the chain's last flop holds the bit shifted in at edge k - length + 1.
+  // rising edge k the flop at position p holds the bit shifted in at edge k - p - 1, so the
+  // last flop holds the one of edge k - length. Every flop is compared at the last
+  // SNAPSHOTS falling edges, which finds a flop out of its place in the order.
+  localparam int SNAPSHOTS = 16;
   int  edges [CHAINS];
   int  checked [CHAINS];
   int  mismatches [CHAINS];
+  int  misplaced [CHAINS];
   bit  shifting;
   int  shift_edges;
 
@@ -162,15 +211,30 @@ module scan_shift_tb;
       end
       if (edges[c] >= length[c] && edges[c] <= shift_edges) begin
         checked[c]++;
-        if (scan_out[c] !== pattern(c, edges[c] - length[c])) begin
+        if (scan_out[out_port[c]] !== pattern(c, edges[c] - length[c])) begin
           mismatches[c]++;
           if (mismatches[c] <= 4) begin
-            $display("scan shift: chain %0d edge %0d: scan_out %b, expected %b", c, edges[c],
-                     scan_out[c], pattern(c, edges[c] - length[c]));
+            $display("scan shift: chain %0d edge %0d: scan_out[%0d] %b, expected %b", c, edges[c],
+                     out_port[c], scan_out[out_port[c]], pattern(c, edges[c] - length[c]));
           end
         end
       end
-      scan_in[c] = pattern(c, edges[c]);
+      if (edges[c] >= length[c] && edges[c] > shift_edges - SNAPSHOTS && edges[c] <= shift_edges) begin
+        for (int i = 0; i < chain_flops[c].size(); i++) begin
+          int index;
+          logic expected;
+          index = chain_flops[c][i];
+          expected = pattern(c, edges[c] - flop_position[index] - 1);
+          if (probe[index] !== expected) begin
+            misplaced[c]++;
+            if (misplaced[c] <= 4) begin
+              $display("scan shift: chain %0d edge %0d: flop at position %0d holds %b, expected %b", c,
+                       edges[c], flop_position[index], probe[index], expected);
+            end
+          end
+        end
+      end
+      scan_in[in_port[c]] = pattern(c, edges[c]);
     end
   endtask
 
@@ -221,13 +285,14 @@ module scan_shift_tb;
     int    failed;
 
     if (!$value$plusargs("chains=%s", path)) begin
-      $fatal(1, "scan shift: give the chain description as +chains=FILE");
+      $fatal(1, "scan shift: give the chain order as +chains=FILE");
     end
     for (int c = 0; c < CHAINS; c++) begin
       length[c] = 0;
       edges[c] = 0;
       checked[c] = 0;
       mismatches[c] = 0;
+      misplaced[c] = 0;
     end
     read_chains(path);
     shift_edges = longest + MARGIN;
@@ -258,7 +323,7 @@ module scan_shift_tb;
     @(posedge clk_core);
     #(PERIOD / 10);
     for (int c = 0; c < CHAINS; c++) begin
-      scan_in[c] = pattern(c, 0);
+      scan_in[in_port[c]] = pattern(c, 0);
     end
     shifting = 1'b1;
 
@@ -268,13 +333,13 @@ module scan_shift_tb;
 
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      if (checked[c] < MARGIN || mismatches[c] != 0) begin
+      if (checked[c] < MARGIN || mismatches[c] != 0 || misplaced[c] != 0) begin
         failed++;
-        $display("scan shift: chain %0d (%s, %0d flops): FAIL, %0d of %0d bits wrong", c,
-                 clock_name[c], length[c], mismatches[c], checked[c]);
+        $display("scan shift: chain %0d (%s, %0d flops): FAIL, %0d of %0d bits wrong at scan_out[%0d], %0d flop values out of order",
+                 c, clock_name[c], length[c], mismatches[c], checked[c], out_port[c], misplaced[c]);
       end else begin
-        $display("scan shift: chain %0d (%s, %0d flops): pass, %0d bits", c, clock_name[c],
-                 length[c], checked[c]);
+        $display("scan shift: chain %0d (%s, %0d flops, scan_in[%0d] to scan_out[%0d]): pass, %0d bits, every flop in order",
+                 c, clock_name[c], length[c], in_port[c], out_port[c], checked[c]);
       end
     end
     if (failed != 0) begin
