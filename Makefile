@@ -147,13 +147,17 @@ check-floorplan: $(LAYOUT)/place.done
 check-flow: $(LAYOUT)/$(LAST_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(LAST_STAGE).odb $(call layout_check,scripts/flow_gate.tcl,$(LAYOUT)/flow_gate.log)
 
-check-clock: $(LAYOUT)/$(FINAL_STAGE).done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/clock_report.tcl,$(LAYOUT)/clock_report.log)
+check-clock: $(LAYOUT)/$(FINAL_STAGE).done $(HANDOFF)/$(TOP)_slow.spef
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(call layout_check,scripts/clock_report.tcl,$(LAYOUT)/clock_report.log)
 
 # Stage by stage arrivals of the clock tree, for the Clock tree part of the specification
-clock-stages: $(LAYOUT)/$(FINAL_STAGE).done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF=$(LAYOUT)/$(FINAL_STAGE).spef \
+clock-stages: $(LAYOUT)/$(FINAL_STAGE).done $(HANDOFF)/$(TOP)_slow.spef
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
 	  $(call layout_check,scripts/clock_stages.tcl,$(LAYOUT)/clock_stages.log)
+
+check-scan-enable: $(LAYOUT)/$(FINAL_STAGE).done $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
+	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF_SLOW=$(HANDOFF)/$(TOP)_slow.spef \
+	  CIRE_SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef $(call layout_check,scripts/check_scan_enable.tcl,$(LAYOUT)/check_scan_enable.log)
 
 check-compliance: $(LAYOUT)/$(FINAL_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/compliance.tcl,$(LAYOUT)/compliance.log)
@@ -175,7 +179,7 @@ check-fourstate:
 picture: $(LAYOUT)/$(FINAL_STAGE).done
 	env CIRE_DEF=$(LAYOUT)/$(FINAL_STAGE).def CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(LAYOUT)/picture.log 2>&1 || { tail -5 $(LAYOUT)/picture.log; exit 1; }
 
-.PHONY: clock-stages power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
+.PHONY: clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef picture ci
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)

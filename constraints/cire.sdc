@@ -145,7 +145,10 @@ if {$test_mode || $timing_mode eq "flow"} {
 # CLOCK CROSSINGS
 # Every path between the clocks enters a two-flop synchronizer or a held bus that a
 # synchronized toggle qualifies. The bound of one clk_core period keeps each bus ahead of
-# its toggle. Hold is not checked because the capture clock has no phase relation.
+# its toggle. In func hold is not checked because the two clocks have no phase relation.
+# In the test modes both pins carry the test clock, but a capture pulses one clock per
+# pattern (Integration notes, Test), so no crossing path is launched and captured by the
+# same edge; shift uses only the chains, none of which crosses a clock.
 set crossing_bound 8.0
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]

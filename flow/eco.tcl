@@ -57,7 +57,9 @@ detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
 source $flow_dir/trunk_stacks.tcl
 if {[mend_trunk_stacks [clock_trunk_nets]] > 0} {
   detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
-  mend_trunk_stacks [clock_trunk_nets]
+  if {[llength [trunk_nets_with_wire_below [clock_trunk_nets] Metal4]] > 0} {
+    error "trunk stacks still moved aside after the second route"
+  }
 }
 
 # FILL

@@ -2,14 +2,20 @@ set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/setup.tcl
 read_stage [file rootname [file tail $::env(CIRE_DB)]]
 set_propagated_clock [all_clocks]
-if {[file exists [file rootname $::env(CIRE_DB)].spef]} {
+# A routed block is timed on the slow corner's parasitics (the hand-off extraction, whose
+# capacitance is scaled for the corner), not on the layout's own nominal file.
+if {[info exists ::env(CIRE_SPEF)] && $::env(CIRE_SPEF) ne ""} {
+  read_spef $::env(CIRE_SPEF)
+} elseif {[file exists [file rootname $::env(CIRE_DB)].spef]} {
   read_spef [file rootname $::env(CIRE_DB)].spef
 } else {
   estimate_parasitics -placement
 }
 
 # Insertion delay and skew are taken over every sink of the clock, register and macro clock
-# pins alike, at the slow corner, from the clock port at time zero.
+# pins alike, at the slow corner, from the clock port at time zero. Skew is the spread of
+# the late arrivals. The spread from the earliest early arrival to the latest late one,
+# with the constraints' derates, is held to the same limit.
 set failed 0
 foreach clock_name {clk_core} {
   set clock [get_clocks $clock_name]
@@ -35,8 +41,12 @@ foreach clock_name {clk_core} {
   puts [format "%s sinks %d" $clock_name $sinks]
   puts [format "%s insertion_ns %.3f at %s" $clock_name $insertion [lindex $latest 1]]
   puts [format "%s earliest_ns %.3f at %s" $clock_name [lindex $earliest 0] [lindex $earliest 1]]
+  # The constraints derate every cell and net delay by 0.95 early and 1.05 late, and a tree
+  # path has no reconvergence, so a sink's early arrival is its late one times 0.95 / 1.05.
+  set derated_skew [expr {$insertion - [lindex $earliest 0] * 0.95 / 1.05}]
   puts [format "%s skew_ns %.3f" $clock_name $skew]
-  if {$insertion > $clock_max_insertion || $skew > $clock_max_skew} {
+  puts [format "%s skew_with_derates_ns %.3f" $clock_name $derated_skew]
+  if {$insertion > $clock_max_insertion || $skew > $clock_max_skew || $derated_skew > $clock_max_skew} {
     set failed 1
   }
 }

@@ -152,6 +152,7 @@ set trunk_nets 0
 set trunk_segments 0
 set trunk_landings 0
 set unrouted 0
+set mixed_nets 0
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
   if {[dict exists $seen [$net getName]]} {
@@ -159,6 +160,7 @@ while {[llength $queue] > 0} {
   }
   dict set seen [$net getName] 1
   set leaf 0
+  set passes 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
       continue
@@ -170,11 +172,17 @@ while {[llength $queue] > 0} {
       continue
     }
     # clock buffers, inverters and gates pass the clock on
+    incr passes
     foreach output [$inst getITerms] {
       if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
         lappend queue [$output getNet]
       }
     }
+  }
+  # A net that clocks registers and also feeds the tree below it would escape the trunk
+  # rule as a leaf net, so such nets are counted and fail the check.
+  if {$leaf && $passes > 0} {
+    incr mixed_nets
   }
   if {$leaf} {
     continue
@@ -201,6 +209,7 @@ while {[llength $queue] > 0} {
 puts "clock_trunk_nets $trunk_nets"
 puts "clock_trunk_landings_below_[lindex $clock_trunk_layers 0] $trunk_landings"
 puts "clock_trunk_segments_below_[lindex $clock_trunk_layers 0] $trunk_segments"
+puts "clock_mixed_nets $mixed_nets"
 
 # PADDING
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -248,6 +257,10 @@ if {$trunk_nets == 0} {
 }
 if {$unrouted > 0} {
   puts "compliance: $unrouted of $trunk_nets clock trunk nets have no routing, so the trunk rule cannot be measured"
+  exit 1
+}
+if {$mixed_nets > 0} {
+  puts "compliance: $mixed_nets clock nets clock registers and also feed buffers or gates"
   exit 1
 }
 if {$reserved_hits + $trunk_segments + $unpadded > 0} {

@@ -25,6 +25,7 @@ step build make final equivalence
 step signoff signoff run signoff/cire.toml --out build/signoff/cire
 step handoff-and-scan-shift make handoff
 step clock make check-clock
+step scan-enable make check-scan-enable
 step compliance make check-compliance
 step utilization make check-utilization
 step lef-tracks make check-lef
