@@ -3,7 +3,9 @@ Design review
 
 Rows R1 to R13 are the findings of the review of the plan, each with its failing case.
 Rows S1 to S4 are cases from a second reading of the clock bridge, the resets and the
-CLOSE sequence. Every fix is in the specification, and no requirement was eased. The last
+CLOSE sequence. Rows CT1 to CT8 come from a review of the clock tree as built (Specification,
+section Clock tree) against the requirements, on the routed layout of run 07; run 08
+records the measurements. Every fix is in the specification, and no requirement was eased. The last
 column names the testbench run (``+test=...``) or the flow check that covers the row.
 
 .. list-table::
@@ -133,3 +135,66 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - serious
      - ``K`` is latched at CLOSE, and the ``K`` x ``K`` taps are scanned then.
      - ``kernel_change``: a 3x3 kernel over a 15x15 one, ``K`` set after the load
+   * - CT1
+     - In capture both clock pins carry the test clock. An ``hclk`` edge then launches
+       into ``clk_core`` flops of the bridge's receivers on the same edge: with the
+       cross-clock hold exceptions taken out, 45 endpoints fail hold, worst -1.73 ns slow
+       and -0.86 ns fast. The constraints gave the exception a reason (no phase relation)
+       that is untrue in the test modes.
+     - moderate
+     - A capture pulses one clock per pattern (Integration notes, Test), so no crossing
+       path is launched and captured by one edge. The constraints now give that reason.
+     - run 08: capture timing without the exceptions, the 45 endpoints listed (request
+       and reset synchronizers, held request bus)
+   * - CT2
+     - ``scan_en`` is held constant in every mode, so its own change is never timed. It
+       reaches the flops through a chain of small buffers and settles about 12 ns after
+       the pin.
+     - minor
+     - The tester changes ``scan_en`` with the port delays of the constraints, and its
+       change is timed in capture with ``scan_en`` free at both corners. No buffer tree
+       was built, since the change meets the 50 ns test period with 25.8 ns to spare.
+     - ``make check-scan-enable``
+   * - CT3
+     - The project's clock report read the layout's nominal parasitics as the slow
+       corner: insertion 2.566 ns where the slow corner's capacitance gives more.
+     - minor
+     - The clock report and the stage report read the slow hand-off SPEF, extracted as
+       sign-off extracts and scaled for the corner (insertion 2.767 ns on run 07).
+     - ``make check-clock``, ``make clock-stages``
+   * - CT4
+     - The skew check held only the spread of late arrivals (0.17 ns) to 0.6 ns. With
+       the constraints' 5% derates the spread from the earliest early arrival to the
+       latest late one is 0.42 to 0.48 ns.
+     - minor
+     - Skew is defined as the spread of late arrivals, and the report prints the derated
+       spread too and holds both to 0.6 ns.
+     - ``make check-clock``
+   * - CT5
+     - The Clock tree section gave figures of run 04's layout, and single measured stages
+       exceed the section's per-stage allowances (an inner level 0.237 ns against 0.15).
+     - minor
+     - The section's figures are taken again from the layout of record, and allowances
+       are stated as typical values with the largest stage seen beside them.
+     - ``make clock-stages`` on the layout of record
+   * - CT6
+     - In the ECO stage a second stack repair was not followed by routing, so a stack
+       still moved aside would have left a trunk net open while compliance read 0.
+     - minor
+     - The ECO stage stops with an error if any trunk net still has wire below Metal4
+       after the second route.
+     - ECO stage of run 07 and later (it printed that no stack needed mending)
+   * - CT7
+     - The compliance check took a clock net with one register pin as a leaf net, so a
+       net that also feeds buffers would escape the trunk rule.
+     - minor
+     - Such mixed nets are counted and fail the check (0 on run 07).
+     - ``make check-compliance``; seen to fail on a copy with a flop moved onto a trunk
+       net
+   * - CT8
+     - The SRAM clocks are not gated in scan and their enables are not blocked, so every
+       shift pulse may read or write the SRAMs.
+     - minor
+     - The SRAM contents are undefined after a scan test: the host reloads the kernel
+       and resets the core before use (Integration notes, Test). The RTL is unchanged.
+     - read from the RTL; no run

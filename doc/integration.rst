@@ -1,15 +1,17 @@
 Integration notes
 =================
 
-``cire`` is delivered as one hard block for the chip top. Its starting outline is
-2,940 x 2,100 um (1.4:1), origin at the lower left corner, and it is fixed at RTL freeze.
+``cire`` is delivered as one hard block for the chip top. Its outline, fixed at RTL
+freeze, is 3,007.20 x 2,155.44 um (6.48 mm2, 1.40:1) with the origin at the lower left
+corner. The core is 2,976.48 x 2,124.36 um, inset by 15.36 um on the sides, 15.12 um at the
+bottom and 15.96 um at the top.
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid.
 TopMetal2 over the block belongs to the chip.
 
 We ask the chip team to place the block in R0 or MX, with its origin on a multiple of
 0.48 um in x and of 1.68 um in y. The y step keeps the reserved Metal5 tracks on the
-chip's bus tracks, and the height of 2,100 um (1,250 reserved pitches) keeps them there
-after a flip.
+chip's bus tracks, and the height of 2,155.44 um (1,283 reserved pitches) keeps them
+there after an MX flip.
 
 Ports by edge
 -------------
@@ -43,13 +45,15 @@ Clocks
 ------
 
 * ``clk_core`` (125 MHz) enters at the southwest corner, at the west end of the south
-  edge. Inside the block its insertion delay is 2.5 to 2.7 ns at the slow corner
-  (estimate, limit 3.0 ns), and the Liberty model carries the measured figure.
-* ``hclk`` (50 MHz) enters on the north edge beside the AHB-Lite pins.
+  edge. At the slow corner the Liberty model gives its clock tree path as 2.34 ns early
+  and 2.56 ns late at a sharp input edge, and the block's own clock report gives an
+  insertion of 2.767 ns with the constraints' derates (limit 3.0 ns, run 07).
+* ``hclk`` (50 MHz) enters on the north edge beside the AHB-Lite pins. Its tree path is
+  0.38 ns early and 0.40 ns late at the slow corner.
 * The two clocks are asynchronous. Only synchronized toggles and qualified buses cross
   inside the block, so the chip declares the clocks asynchronous to each other.
 * In scan both clock pins carry the test clock at 50 ns (20 MHz), in ``shift`` and
-  ``capture``.
+  ``capture``. See Test for the capture protocol.
 
 Resets
 ------
@@ -65,15 +69,66 @@ Resets
   section Resets.
 * ``evt_ready`` stays low for 512 ``clk_core`` cycles after the core reset ends, while both
   frames are cleared.
-* In scan mode the reset pins drive the flops' resets directly, so the tester must
-  control them. In functional use ``scan_mode`` and ``scan_en`` are tied low.
+* In scan mode the reset pins drive the flops' resets directly (see Test).
+
+Test
+----
+
+In functional use ``scan_mode`` and ``scan_en`` are tied low and the scan inputs are
+don't-care. In scan mode the reset pins drive the flops' asynchronous resets directly,
+bypassing the synchronizers, so the tester must hold them high except where a pattern
+tests them.
+
+* ``shift``: ``scan_mode`` and ``scan_en`` high, both clocks pulsed at 50 ns. Every clock
+  gate is held open, so every flop shifts.
+* ``capture``: ``scan_mode`` high and ``scan_en`` low. A capture pulses one clock per
+  pattern, ``clk_core`` or ``hclk``, never both. With both pulsed together, 45
+  ``clk_core`` flops of the clock bridge's receivers would take the value that an
+  ``hclk`` flop launched on the same edge (hold short by up to 1.73 ns at the slow corner,
+  run 08). The block's constraints leave those paths unchecked on that condition.
+* ``scan_en`` changes with the same port delays as the other test inputs (20% of the
+  test period against each clock). Inside the block it settles about 12 ns after the
+  pin, and ``make check-scan-enable`` times its change with 25.8 ns of setup and
+  0.16 ns of hold to spare (run 07).
+* The SRAM clocks are not gated in scan and their enables are not blocked, so the SRAM
+  contents are undefined after a scan test. The host reloads the kernel and resets the
+  core before functional use, which also clears both frames.
+
+The sixteen chains hold 21,121 scan flops. Chains 0 to 14 shift on ``clk_core`` and chain
+15, which holds every ``hclk`` flop, on ``hclk``. No chain inverts its data.
+
+=====  ========  ======  ================  =================
+chain  clock     length  scan in           scan out
+=====  ========  ======  ================  =================
+0      clk_core  1,400   ``scan_in[0]``    ``scan_out[0]``
+1      clk_core  1,400   ``scan_in[1]``    ``scan_out[1]``
+2      clk_core  1,400   ``scan_in[2]``    ``scan_out[2]``
+3      clk_core  1,401   ``scan_in[3]``    ``scan_out[3]``
+4      clk_core  1,400   ``scan_in[4]``    ``scan_out[4]``
+5      clk_core  1,400   ``scan_in[5]``    ``scan_out[5]``
+6      clk_core  1,400   ``scan_in[6]``    ``scan_out[6]``
+7      clk_core  1,401   ``scan_in[7]``    ``scan_out[7]``
+8      clk_core  1,400   ``scan_in[8]``    ``scan_out[8]``
+9      clk_core  1,400   ``scan_in[9]``    ``scan_out[9]``
+10     clk_core  1,402   ``scan_in[10]``   ``scan_out[10]``
+11     clk_core  1,402   ``scan_in[11]``   ``scan_out[11]``
+12     clk_core  1,400   ``scan_in[12]``   ``scan_out[12]``
+13     clk_core  1,400   ``scan_in[13]``   ``scan_out[13]``
+14     clk_core  1,401   ``scan_in[14]``   ``scan_out[14]``
+15     hclk      114     ``scan_in[15]``   ``scan_out[15]``
+=====  ========  ======  ================  =================
+
+No ATPG was run on the block, so its fault coverage is not known.
 
 Power grid
 ----------
 
 The supply pins are the block's TopMetal1 straps, 6.0 um wide and running the full height
 of the core. VDD and VSS straps alternate, each net at a 100 um pitch, VDD from
-x = 40.36 um. The block has 32 VDD and 33 VSS straps.
+x = 40.36 um, 30 of each net. The SRAM grids add two VDD and three VSS pieces of
+TopMetal1 over the macro columns (y = 237 to 1,856 um, one of them 1.64 um wide), which
+belong to the supply pins too, so the feed point count below takes 32 VDD and 33 VSS
+straps.
 
 We assume the chip's TopMetal2 carries horizontal VDD and VSS straps at the same 100 um
 pitch over the block, VSS 50 um above VDD, and joins each crossing with the block strap of
@@ -101,7 +156,7 @@ Reserved Metal5 tracks
 
 Metal5 is horizontal with a pitch of 0.42 um and offset 0 in the kit's tech LEF, counted
 from the block's lower edge. Every fourth track is reserved for the chip's front-end
-readout buses, at y = 1.68 k um for k = 0 to 1,250, which is 1,251 tracks including the
+readout buses, at y = 1.68 k um for k = 0 to 1,283, which is 1,284 tracks including the
 two on the block edges.
 
 * A bus wire on a reserved track is expected at the minimum width of 0.20 um.
@@ -114,39 +169,173 @@ two on the block edges.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make handoff`` builds every view from the routed database of the ECO stage, with the
+checks below, and stops on the first that fails. The views of run 07 are the ones that
+release 1.0 names.
 
-=============  ========================================================  ==============================
-view           contents                                                  per
-=============  ========================================================  ==============================
-GDS            routed block with the kit's cells and SRAM layouts        one
-LEF abstract   outline, pins, TopMetal1 supply pins, obstructions on     one
-               Metal1 to Metal4 and TopMetal1, Metal5 obstruction
-               with the reserved tracks open
-Liberty        interface timing of the routed block in ``func``          slow_1p08V_125C, typ_1p20V_25C,
-                                                                         fast_1p32V_m40C
-scan netlist   final Verilog netlist with the sixteen chains stitched,   one
-               and the order of each chain
-SPEF           extracted parasitics of the routed block                  slow, typical, fast corner
-SDC            clocks, port budgets, drivers and loads                   mode (``func``, ``shift``,
-                                                                         ``capture``)
-=============  ========================================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - view
+     - contents
+     - checked
+   * - ``cire.gds``
+     - routed block with the kit's cells and SRAM layouts merged
+     - sign-off's DRC (main rules, and the extra rules once, run 09) and LVS
+   * - ``cire.lef``
+     - abstract: outline, site, pins, merged obstructions on Metal1 to Metal4 and
+       TopMetal1, Metal5 strips between the reserved tracks (about 200 KB)
+     - reserved tracks open, height in whole reserved pitches, read back with the kit's
+       LEF without a warning
+   * - ``cire_<corner>.lib``
+     - interface timing in ``func``, one file per corner (slow, typical, fast)
+     - every port has its arcs, no arc between the clocks, corners in order, held
+       against the routed block (table below)
+   * - ``cire.v``, ``cire_scan_chains.tsv``
+     - final netlist with the sixteen chains, and the chain order file (chain, length,
+       scan in, scan out, clock, then each flop's place)
+     - chains traced in the netlist and held to the layout's list, scan shift
+       simulation through every chain on the netlist
+   * - ``cire_<corner>.spef``
+     - parasitics at the slow, typical and fast corners
+     - extracted as sign-off extracts; no check of its own
+   * - ``cire_<mode>.sdc``, ``cire_<mode>_fast.sdc``
+     - constraints per mode at the slow corner, and at the fast corner for hold
+     - read with the netlist and SPEF: no unconstrained endpoint, no unmatched pattern,
+       port slacks as under the block's own constraints
+
+Not checked on the views: the abstract in another router than OpenROAD's, antenna areas
+against a chip-level antenna run, and the models with a chip's own derates.
+
+The LEF abstract covers the whole outline on Metal1 to Metal4 and on TopMetal1, and opens
+each pin by the spacing that a wire of the pin's width needs. On Metal5 it is made of
+strips between the reserved tracks. Every obstruction carries the layer's minimum width as
+its design rule width, so that the chip router keeps minimum spacing at the openings and
+not the wide-metal spacing of the merged rectangles. Via4 and TopVia1 are covered over the
+whole outline, because the reserved tracks meet the edge pins and pass under the supply
+pins, where a via would find both of its landings open. Signal pins carry the gate and
+diffusion area, and the metal and cut area per layer, that their nets reach inside the
+block. The abstract names the kit's core site, so the kit's cell LEF is read before it. It
+offers the MX flip only when the height is a whole number of reserved pitches.
 
 Timing model
 ------------
 
-The Liberty view is extracted from the routed block with its parasitics, one file per
-corner. It gives setup and hold at each input and clock to output at each output, both
-to the block's clock pins, with the block's own clock insertion included. The chip's
-tree therefore balances to the clock pin, not to the registers inside.
+The Liberty view is written from the routed block with its SPEF, one file per corner,
+each in a session of its own with only that corner's libraries loaded. It is written in
+``func`` from the block's own constraints without their driving cell, so that the driver
+of the clock port does not count into the arcs. Every arc counts from the block's clock
+pin and includes the block's own clock insertion:
 
-* Every output is driven from a register at the block edge and every input lands in
-  one, so most arcs are short.
-* ``img_ready`` and the AHB address-phase controls (``ahb_hsel``, ``ahb_htrans``,
-  ``ahb_hready``, ``ahb_hwrite``, ``ahb_haddr``) pass one level of logic first. Inside the
-  block they have 3.76 ns and 10.4 ns.
-* ``irq`` is a register in the ``hclk`` domain.
-* No arc joins ``clk_core`` and ``hclk``.
+* setup and hold at every input against its clock, and clock to output at every output;
+* the clock tree path (early and late) and the minimum period on ``clk_core`` and
+  ``hclk``;
+* no arc at ``scan_mode`` and ``scan_en``, which are held low in ``func``, and none at
+  ``ahb_htrans[0]``, which the slave never reads;
+* a setup arc only at ``core_rst_n``, from the bound on its assertion;
+* no arc between ``clk_core`` and ``hclk``.
 
-The SRAM figures inside the model come from the kit's SRAM Liberty, whose fast corner is
-at -55 C against the cells' -40 C, so the fast-corner arcs are estimates.
+The port budgets count from the block's registers, so the chip's tree must reach the
+``clk_core`` pin earlier than its own registers by about the block's insertion. With a chip
+tree balanced to the pin instead, the event and image inputs would need about 1.7 ns of
+hold after the edge (table below).
+
+The model must be timed with 5% early and late cell derates, as the chip's own cells
+are. Its setup and hold arcs already hold the derates of the paths inside the block, and
+its delay arcs (clock to output, clock tree path) take them from the chip's timer, as any
+cell's do. Without derates its clock to output reads 5% short.
+
+We hold the model against the routed block's own timing at sample ports of each
+interface (``make handoff-compare``). Each figure counts from the clock edge at the
+block's pin, with a ``sg13g2_buf_4`` driver on each input, 20 fF on each output, 5%
+derates and no uncertainty. The setup figure is the period less the setup slack with no
+input delay, the hold figure the hold slack negated. The clock to output figures are the
+period less the setup slack and the hold slack with no output delay. The model column is
+the corner's Liberty model alone in a top with the block's ports, and the block column
+is the hand-off netlist with the corner's SPEF. The check allows 10 ps between them. All
+figures are in ns, from run 07.
+
+==============  =========================  ==========  ==========  ==========  ==========
+port            figure                     slow model  slow block  fast model  fast block
+==============  =========================  ==========  ==========  ==========  ==========
+evt_data[0]     setup                          -1.232      -1.232      -0.575      -0.575
+evt_data[0]     hold                            1.713       1.714       0.783       0.783
+evt_data[95]    setup                          -1.315      -1.315      -0.595      -0.595
+evt_data[95]    hold                            1.794       1.794       0.799       0.799
+img_ready       setup                           0.492       0.492       0.109       0.109
+img_ready       hold                            1.654       1.654       0.813       0.813
+img_data[0]     clock to output, latest         3.627       3.626       1.632       1.632
+img_data[0]     clock to output, earliest       3.203       3.205       1.425       1.426
+img_data[63]    clock to output, latest         3.554       3.553       1.581       1.581
+img_data[63]    clock to output, earliest       3.141       3.144       1.382       1.383
+ahb_haddr[0]    setup                           1.669       1.663       0.645       0.641
+ahb_haddr[0]    hold                           -0.311      -0.311      -0.107      -0.107
+ahb_haddr[11]   setup                           1.723       1.720       0.664       0.661
+ahb_haddr[11]   hold                           -0.119      -0.119      -0.031      -0.031
+ahb_hrdata[0]   clock to output, latest         1.024       1.023       0.428       0.427
+ahb_hrdata[0]   clock to output, earliest       0.895       0.895       0.372       0.372
+ahb_hrdata[31]  clock to output, latest         1.050       1.049       0.436       0.436
+ahb_hrdata[31]  clock to output, earliest       0.916       0.916       0.378       0.378
+irq             clock to output, latest         0.999       0.998       0.420       0.420
+irq             clock to output, earliest       0.873       0.873       0.366       0.366
+==============  =========================  ==========  ==========  ==========  ==========
+
+No path from or to a port passes through an SRAM, so no figure in this table rests on
+the kit's SRAM views. The model's minimum period does, since it comes from every path
+inside the block, the SRAM read paths among them. It is 7.509 ns for ``clk_core`` at the
+slow corner and 3.181 ns at the fast one. The fast figure is an estimate, because the
+kit's fast SRAM view is characterized at -55 C against the cells' -40 C.
+
+Constraints
+-----------
+
+Each mode has one SDC file for the slow corner (``cire_func.sdc``, ``cire_shift.sdc``,
+``cire_capture.sdc``) and one for the fast corner (``cire_func_fast.sdc`` and so on). A
+file holds plain commands and sources nothing. In the order of the block's own
+constraints, with their comments, it gives the clocks and their uncertainty, the mode's
+case analysis, the 5% derates, the driver and load of every port, the port delays, the
+clock-crossing bounds with their reasons, and in ``func`` the bound on ``core_rst_n``.
+
+The block's own constraints count every port budget from the clock at one register
+whose arrival is nearest the mean of its tree, given as a reference pin. In the hand-off
+files that arrival is written into the numbers, from the timing of the routed block with
+the corner's SPEF:
+
+* an input delay is its budget plus the register's late arrival for ``-max``, and plus its
+  early arrival for ``-min``;
+* an output delay is its budget less the register's early arrival for ``-max``, and less
+  its late arrival for ``-min``.
+
+========  ======  ================================================  =====  =====
+clock     corner  reference register                                early  late
+========  ======  ================================================  =====  =====
+clk_core  slow    ``u_accum.g_bank[3].din_a[22]$_SDFF_PP0_``        2.360  2.671
+hclk      slow    ``u_cdc_bridge.held_wdata[24]$_DFFE_PP_``         0.407  0.466
+clk_core  fast    ``g_lane[3].u_lane.axis_z[15]$_DFFE_PP0P_``       1.054  1.216
+hclk      fast    ``u_ahb.ahb_hrdata[27]$_DFF_PN0_``                0.174  0.202
+========  ======  ================================================  =====  =====
+
+Arrivals are in ns after the clock edge at the block's pin (run 07). For example, the
+event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.871 ns (``-max``) and
+2.360 ns (``-min``) at the slow corner, and the image link's 4.0 ns gives ``img_data`` an
+output delay of 1.640 ns (``-max``) and -2.671 ns (``-min``).
+
+The arrival differs by about 1.4 ns between the corners, so each file must be used at its
+own corner only. ``make handoff-sdc`` reads each file into the timer with the hand-off
+netlist and its corner's SPEF. Each file leaves no unconstrained endpoint and no pattern
+that matches nothing. Every input reads the same setup and hold slack as under the
+block's own constraints. Outputs read up to 0.165 ns less at the slow corner and 0.077 ns
+less at the fast one, because a plain number gets no credit for the part of the block's
+clock tree that the reference register shares with the output register. That credit does
+not exist for a register outside the block, so the plain number is the right view for the
+chip.
+
+Parasitics
+----------
+
+The SPEF files are extracted from the routed DEF by OpenROAD's extractor with the kit's
+nominal rules, as sign-off extracts. The slow and fast files scale every capacitance by
+1.12 and 0.88 through their ``C_UNIT``, as sign-off does, and resistance is the same in all
+three. Coupling capacitance is folded to ground, so the files serve delay but not
+crosstalk analysis.
