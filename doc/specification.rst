@@ -204,16 +204,18 @@ followed by a short chain of balance buffers. Above each tap the tree builder's 
 carries the clock up the channel and out into the bands. There is no designed Metal4
 spine, and the clock gates hang from that tree among the registers instead of from taps
 of their own. The plan's nine trunk stages come down to three designed stages and a tree
-of 8 to 13 buffers. This structure has not been reviewed as an architecture change.
+of 8 to 11 cells. The Design review covers this structure in rows CT1 to CT8.
 
-Every figure in this section was measured on the run 04 layout at the slow corner with
-extracted parasitics. An arrival is the late arrival of the rising edge, counted from time
-zero at the ``clk_core`` pin with the driving cell and the 5% late derate of the
-constraints, which is how the insertion target is checked. ``scripts/clock_stages.tcl``
-prints each stage, path and sink group quoted here from a routed database and its SPEF,
-and fails when it cannot find a stage, a gate or a sink. It gives the same figures in
-``func``, ``shift`` and ``capture``, because nothing in the clock network depends on the
-mode.
+Every figure in this section was measured on the run 07 layout with the slow-corner
+hand-off parasitics, which are extracted with the kit's rules as sign-off extracts and
+have their capacitance scaled by 1.12 for the corner. An arrival is the late arrival of
+the rising edge at the slow corner, counted from time zero at the ``clk_core`` pin with
+the driving cell and the 5% late derate of the constraints, which is how the insertion
+target is checked. ``make clock-stages`` prints the stages, paths and sink groups quoted
+here, and fails when it cannot find a stage, a gate or a sink. It prints the same figures
+in ``func``, ``shift`` and ``capture``, because nothing in the clock network depends on
+the mode. The typical stage values, cell positions, per-net wire, lane placement and
+clock-gating checks were read from the same database and parasitics with the timer.
 
 .. list-table:: ``clk_core`` stages
    :header-rows: 1
@@ -226,55 +228,56 @@ mode.
    * - entry
      - ``clk_core`` pin on Metal4
      - south edge, x = 17 um
-     - 141 um of Metal4 up to the first trunk buffer
+     - 134 um of Metal4 and 9 um of Metal5 up to the first trunk buffer
      - trunk
    * - corner trunk
      - 2 ``sg13g2_buf_16`` (``clk_trunk_1``, ``clk_trunk_2``)
-     - south band, y = 134 to 142 um, x = 21 and 762 um
-     - 748 um of Metal5 between them, then 1,221 um of Metal5 from ``clk_trunk_2`` to
+     - south band, y = 130 to 134 um, x = 21 and 768 um
+     - 755 um of Metal5 between them, then 1,215 um of Metal5 from ``clk_trunk_2`` to
        all three branch buffers
      - trunk
    * - branch
      - 3 ``sg13g2_buf_16`` (``clk_trunk_3`` to ``clk_trunk_5``)
-     - x = 1,026, 1,482 and 1,974 um, halfway between the core middle (x = 1,504 um) and
+     - x = 1,029, 1,495 and 1,975 um, halfway between the core middle (x = 1,504 um) and
        each spine
-     - 470, 7 and 475 um of Metal5
+     - 473, 5 and 475 um of Metal5
      - trunk
    * - spine tap
      - 3 ``sg13g2_buf_16`` (``clk_spine_0`` to ``clk_spine_2``)
-     - south band, at the middle of each channel, x = 547, 1,482 and 2,442 um
-     - spine 0 534 um of Metal4 up to its tree root, spines 1 and 2 a few um to the first
-       balance buffer
+     - south band, at the middle of each channel, x = 548, 1,482 and 2,442 um
+     - spine 0 619 um of Metal4 and 38 um of Metal5 up to its tree root, spines 1 and 2
+       about 11 um to the first balance buffer
      - default
    * - balance
-     - 0, 5 and 2 ``sg13g2_buf_16`` on spines 0, 1 and 2 (``clk_trunk_spine*``)
-     - stacked above the tap, 4 um apart
-     - the last one drives the spine wire up to the tree root, 456 um of Metal2 and 61 um
-       of Metal3 on spine 1, 1,294 um of Metal4 and 136 um of Metal5 on spine 2
+     - 0, 2 and 2 ``sg13g2_buf_16`` on spines 0, 1 and 2 (``clk_trunk_spine*``)
+     - stacked within 15 um above the tap
+     - the last one drives the spine wire up to the tree root, 673 um of Metal4 and 43 um
+       of Metal5 on spine 1, 1,048 um of Metal4 and 119 um of Metal5 on spine 2
      - trunk
    * - spine tree
-     - 3 roots (``sg13g2_buf_8``), 565 inner buffers (460 ``sg13g2_buf_8``, 105
-       ``sg13g2_buf_16``), 2,436 leaf buffers (2,435 ``sg13g2_buf_8``, one ``sg13g2_buf_16``)
-     - roots at (564, 667), (1,491, 618) and (2,566, 1,435) um, leaf clusters of at most 8
+     - 3 roots (``sg13g2_buf_8``), 519 inner buffers (419 ``sg13g2_buf_8``, 100
+       ``sg13g2_buf_16``), 2,372 leaf buffers (2,371 ``sg13g2_buf_8``, one ``sg13g2_buf_16``)
+     - roots at (586, 750), (1,519, 822) and (2,557, 1,189) um, leaf clusters of at most 8
        sinks within 60 um
-     - roots and inner levels 71,799 um of Metal4, 68,545 um of Metal5 and 2,404 um of
-       Metal2 and Metal3 at pins, leaf nets on Metal1 to Metal5
+     - roots and inner levels 66,785 um of Metal4 and 68,051 um of Metal5, leaf nets on
+       Metal1 to Metal5
      - default
    * - clock gate
      - 29 ``sg13g2_slgcp_1``
-     - beside their logic, 11, 5 and 13 on spines 0, 1 and 2
-     - 1,855 um of Metal4 and Metal5, 40 um of Metal2 and Metal3
+     - beside their logic, 10, 6 and 13 on spines 0, 1 and 2
+     - 717 um of Metal4 and 888 um of Metal5
      - default
    * - gated tree
-     - 29 roots, 292 inner and 1,298 leaf buffers, all ``sg13g2_buf_16``
+     - 29 roots, 346 inner and 1,318 leaf buffers, all ``sg13g2_buf_16``
      - one tree per gate
-     - roots and inner levels on Metal4 and Metal5 but for 1,249 um of Metal2 and Metal3 at
-       pins, leaf nets on Metal1 to Metal5
+     - roots and inner levels 67,322 um of Metal4 and 52,570 um of Metal5, leaf nets on
+       Metal1 to Metal5
      - default
 
 The trunk wire rule doubles width and spacing on Metal4 and Metal5. It is given to the
-port net and to every net driven by a ``clk_trunk_*`` cell, so the spine tap outputs
-(``clk_tap_0`` among them) and the tree builder's nets keep the default width.
+port net and to every net driven by a ``clk_trunk_*`` cell, the balance buffers included,
+so the spine tap outputs (``clk_tap_0`` among them) and the tree builder's nets keep the
+default width.
 
 .. list-table:: Spines
    :header-rows: 1
@@ -285,225 +288,194 @@ port net and to every net driven by a ``clk_trunk_*`` cell, so the spine tap out
      - gates
      - balance buffers
      - tree buffers
-     - buffers to a sink
+     - cells to a sink
      - arrival at sinks (ns)
      - spread (ns)
    * - 0
-     - 7,539
+     - 6,859
      - frame A0, B0, A1, B1
-     - 11
+     - 10
      - 0
-     - 778
-     - 10 to 13
-     - 2.498 to 2.643
-     - 0.146
+     - 683
+     - 10 to 11
+     - 2.598 to 2.767
+     - 0.169
    * - 1
-     - 6,366
+     - 7,052
      - frame A2, B2, A3, B3
-     - 5
-     - 5
-     - 1,020
-     - 8 to 9
-     - 2.516 to 2.635
-     - 0.120
+     - 6
+     - 2
+     - 1,129
+     - 9
+     - 2.620 to 2.728
+     - 0.108
    * - 2
-     - 7,115
+     - 7,109
      - work 0 to 3, kernel
      - 13
      - 2
-     - 1,206
-     - 8 to 10
-     - 2.410 to 2.530
-     - 0.121
+     - 1,082
+     - 8 to 9
+     - 2.594 to 2.730
+     - 0.136
 
-Buffers to a sink are counted from the tree root and include the gate of a gated flop.
+Cells to a sink are counted from the tree root and include the gate of a gated flop.
 Every sink, the gates included, is taken to the spine of the channel nearest to it, so
 spine 0 also clocks the west band and spine 2 the east band.
 
 The trunk does not split at the core middle. The corner stages divide the distance from
 the pin to the middle into equal steps that start at the pin, so the second corner buffer
-sits at 762 um and its net reaches all three branch buffers. The branch to spine 0 runs
-480 um back west. Wide Metal5 keeps the three branch outputs within 26 ps of each other
-(0.546 to 0.572 ns), and the balance buffers make up the difference in tree depth. Spine
-0 has the deepest tree and no balance buffer.
+sits at 768 um and its net reaches all three branch buffers. The branch to spine 0 runs
+473 um back west. The three branch outputs arrive at 0.585 to 0.654 ns, and the balance
+buffers make up this difference together with the difference in tree depth. Spine 0 has
+the deepest tree and no balance buffer.
 
 The balance step runs at the clock-tree stage on placement parasitics. There it lined up
-the middles of the three arrival windows within 18 ps (2.599 to 2.617 ns). After routing,
-spine 2 arrives 0.10 ns earlier than the other two (middles 2.470, 2.570 and 2.576 ns),
-and the earliest sink of the block (``u_work_bank3`` at 2.410 ns) is on it. The step is
-not repeated after routing.
+the middles of the three arrival windows within 33 ps (2.501, 2.513 and 2.534 ns on spines
+0, 1 and 2). On the routed layout they are 2.683, 2.674 and 2.662 ns, within 21 ps. The
+step is not repeated after routing. The latest sink of the block (a register of
+``g_lane[6].u_lane.weight``, 2.767 ns) and the earliest (``u_rl_seq.ker_ce_q``, 2.594 ns)
+are both gated flops.
 
 **Trunk layer rule.** Every clock net that reaches no register or macro clock pin is a
-trunk net under the rule: the port net, the trunk, branch, tap and balance nets, the inner
-levels of every tree, the gate outputs and the inner levels of the gated trees. The rule
-file gives clock nets above the leaf level Metal4 and Metal5 as their routing layers, and
-the routing stage gives the same layers to each trunk net by name and routes them first.
-The leaf nets are free on Metal1 to Metal5. So that every trunk pin is reached by a
-straight via stack, the flow moves trunk cells from under the Metal4 power stitches after
-the tree is built, lays a Via1 to Via3 stack on every trunk pin before detailed routing,
-and lays again in the ECO stage any stack that the router moved. Run 04 was built before
-these steps. On it the port net and the designed stages (corner trunk, branches, taps)
-are on Metal4 and Metal5 except for the via landings at their pins, and the 1,213
-segments below Metal4 that the compliance report counts lie on the inner nets of the
-trees, on the gate outputs and on the balance chain of spine 1 (run 06 sorts them by
-class and cause). Most of the last are on ``clk_tap_1``, the spine wire of spine 1, which
-the router laid entirely on Metal2 and Metal3 although it carries the trunk rule and the
-layer range.
+trunk net under the rule: the port net, the trunk, branch, tap and balance nets, the
+inner levels of every tree, the gate outputs and the inner levels of the gated trees. A
+net that reaches a clock pin and also feeds a buffer or gate fails the compliance check.
+The rule file gives clock nets above the leaf level Metal4 and Metal5 as their routing
+layers, and the routing stage gives the same layers to each trunk net by name and routes
+them first. The leaf nets are free on Metal1 to Metal5. So that every trunk pin is
+reached by a straight via stack, the flow moves trunk cells from under the Metal4 power
+stitches after the tree is built, lays a Via1 to Via3 stack on every trunk pin before
+detailed routing, and lays again in the ECO stage any stack that the router moved. On run
+07 the compliance report counts 944 trunk nets, none that also reaches a clock pin, and 0
+segments below Metal4. Their only shapes below Metal4 are the Metal2 and Metal3 landings
+of the stacks on their 5,592 pins.
 
-**Insertion budget.** Each stage gets an allowance from the slow Liberty delay of its cell
-at the load it drives and the input slew seen in the tree, with the 5% late derate, plus
-the wire delay of a long net behind it (Elmore, from the flow's layer resistance and
-capacitance), rounded up. Loads are taken from the extracted layout (wire and pins).
-Tree buffers see a median input slew of 0.08 ns, and the buffers at the far end of a long
-trunk or spine wire about 0.12 ns.
+**Insertion budget.** A step is the delay of a cell and of the wire into it, counted from
+the output of the cell before it. The typical value of a stage is the median of its steps
+on run 07, rounded, and it is meant for planning a change to the tree.
 
-.. list-table:: Stage allowances, slow corner
+.. list-table:: Stage steps, slow corner
    :header-rows: 1
 
    * - stage
-     - cell, input slew, load
-     - Liberty (ns)
-     - allowance (ns)
-   * - entry
-     - driving cell of the constraints, 141 um of Metal4
-     -
-     - 0.05
+     - cells
+     - typical (ns)
+     - largest on run 07 (ns)
+   * - entry, pin to the first trunk buffer
+     - 1
+     - 0.04
+     - 0.042
    * - corner trunk stage
-     - ``sg13g2_buf_16``, 0.07 ns, 0.10 to 0.21 pF
-     - 0.147 to 0.172
+     - 2
+     - 0.16
+     - 0.184
+   * - branch, with the split net
+     - 3
+     - 0.25
+     - 0.288
+   * - spine tap, with its branch wire
+     - 3
+     - 0.13
+     - 0.149
+   * - balance buffer
+     - 4
+     - 0.11
+     - 0.125
+   * - tree root, with the spine wire
+     - 3
      - 0.20
-   * - branch
-     - ``sg13g2_buf_16``, 0.12 ns, 0.07 pF, and 0.04 ns on the far end of the split net
-     - 0.160
-     - 0.21
-   * - tap or balance buffer beside the next one
-     - ``sg13g2_buf_16``, 0.05 ns, 0.02 pF
-     - 0.106
-     - 0.12
-   * - buffer driving a spine wire
-     - ``sg13g2_buf_16``, 0.05 ns, 0.07 to 0.21 pF
-     - 0.122 to 0.164
+     - 0.306 (0.193, 0.203 and 0.306 on spines 0, 1 and 2)
+   * - inner tree level
+     - 519
      - 0.18
-   * - tree root
-     - ``sg13g2_buf_8``, 0.12 ns, 0.04 pF, and the spine wire (0.02, 0.05 and 0.06 ns on
-       spines 0, 1 and 2)
-     - 0.162
-     - 0.19, 0.22, 0.23
-   * - tree level, plain or gated
-     - ``sg13g2_buf_8``, 0.08 ns, 0.04 pF
-     - 0.142
+     - 0.270
+   * - leaf tree level
+     - 2,372
      - 0.15
-   * - clock gate
-     - ``sg13g2_slgcp_1``, 0.08 ns, 0.03 pF
-     - 0.279
-     - 0.30
+     - 0.174
+   * - clock gate, with the wire into it
+     - 29
+     - 0.27
+     - 0.345
+   * - gated tree root
+     - 29
+     - 0.19
+     - 0.240
+   * - inner gated level
+     - 346
+     - 0.17
+     - 0.291
+   * - leaf gated level
+     - 1,318
+     - 0.15
+     - 0.230
 
-The farthest SRAM clock pin from the entry is ``u_work_bank2`` at (2,826, 1,451) um, and
-the farthest flop ``u_post.hold[314]`` at (2,958, 2,070) um, both on spine 2.
+A sum of typical values comes within 0.14 ns of the four measured paths below, but it is
+no bound, because single stages run up to 0.12 ns over their typical value. The
+insertion target is met by the measured insertion alone.
 
-.. list-table:: Insertion to the farthest sinks (spine 2)
+.. list-table:: Insertion to the farthest, latest and earliest sinks (ns)
    :header-rows: 1
 
    * - stage
-     - budget (ns)
-     - ``u_work_bank2`` (ns)
-     - ``u_post.hold[314]`` (ns)
+     - ``u_work_bank2``, farthest SRAM, spine 2
+     - ``u_post.hold[314]``, farthest flop, spine 2
+     - ``g_lane[6].u_lane.weight[3]``, latest, spine 0
+     - ``u_rl_seq.ker_ce_q``, earliest, spine 2
    * - entry
-     - 0.05
-     - 0.045
-     - 0.045
+     - 0.042
+     - 0.042
+     - 0.042
+     - 0.042
    * - corner trunk, 2 stages
-     - 0.40
-     - 0.327
-     - 0.327
-   * - branch ``clk_trunk_5``
-     - 0.21
-     - 0.199
-     - 0.199
-   * - tap and first balance buffer
-     - 0.24
+     - 0.324
+     - 0.324
+     - 0.324
+     - 0.324
+   * - branch
+     - 0.288
+     - 0.288
      - 0.219
-     - 0.219
-   * - second balance buffer, driving 1.43 mm of spine wire
-     - 0.18
-     - 0.142
-     - 0.142
+     - 0.288
+   * - spine tap
+     - 0.134
+     - 0.134
+     - 0.149
+     - 0.134
+   * - balance buffers
+     - 0.227 (2)
+     - 0.227 (2)
+     -
+     - 0.227 (2)
    * - tree root with the spine wire
-     - 0.23
-     - 0.222
-     - 0.222
-   * - 9 tree levels
-     - 1.35
-     - 1.313
-     - 1.308
-   * - total
-     - 2.66
-     - 2.467
-     - 2.462
-
-The latest sinks are on spine 0, which has the deepest tree and no balance buffer, so it
-sets the insertion delay of the block.
-
-.. list-table:: Insertion to the latest sinks (spine 0)
-   :header-rows: 1
-
-   * - stage
-     - budget (ns)
-     - ``u_frame_b_bank0`` (ns)
-     - budget (ns)
-     - ``u_accum.g_bank[1].din_b[0]`` (ns)
-   * - entry
-     - 0.05
-     - 0.045
-     - 0.05
-     - 0.045
-   * - corner trunk, 2 stages
-     - 0.40
-     - 0.327
-     - 0.40
-     - 0.327
-   * - branch ``clk_trunk_3``
-     - 0.21
-     - 0.173
-     - 0.21
-     - 0.173
-   * - tap, driving 534 um of spine wire
-     - 0.18
-     - 0.132
-     - 0.18
-     - 0.132
-   * - tree root with the spine wire
-     - 0.19
-     - 0.159
-     - 0.19
-     - 0.159
-   * - tree levels
-     - 1.80 (12)
-     - 1.764
-     - 0.90 (6)
-     - 0.975
+     - 0.306
+     - 0.306
+     - 0.193
+     - 0.306
+   * - tree levels to the sink or gate
+     - 1.351 (8)
+     - 1.382 (8)
+     - 0.174 (1)
+     - 0.651 (4)
    * - clock gate
      -
      -
-     - 0.30
-     - 0.224
+     - 0.266
+     - 0.264
    * - gated tree levels
      -
      -
-     - 0.60 (4)
-     - 0.608
+     - 1.400 (8)
+     - 0.356 (2)
    * - total
-     - 2.83
-     - 2.600
-     - 2.83
-     - 2.643
+     - 2.672
+     - 2.704
+     - 2.767
+     - 2.594
 
-Summed the same way over every combination of stages that the sinks use, the budget is
-2.83 ns on spine 0 and 2.66 ns on spine 2. On spine 1 it is 2.86 ns except for the gated
-accumulation banks (``u_accum.g_bank[2]`` and ``[3]``, 300 flops), whose four tree levels,
-gate and four gated levels come to 3.01 ns, just over the 3.0 ns limit. They arrive at
-2.558 to 2.626 ns. Spine 1 sums high because its five balance buffers, each at its full
-allowance, were chosen to make up the measured difference in tree depth.
+The farthest SRAM clock pin and flop are at (2,826, 1,451) and (2,970, 2,066) um. Rows
+are rounded and totals measured.
 
 .. list-table:: Skew budget, late arrivals over every sink
    :header-rows: 1
@@ -513,33 +485,31 @@ allowance, were chosen to make up the measured difference in tree depth.
      - measured (ns)
    * - spine window middles after the balance step (it stops within half a stage)
      - 0.06
-     - 0.018 at the clock-tree stage
+     - 0.033 at the clock-tree stage
    * - routing after the balance step
      - 0.10
-     - 0.106 between the routed middles, both rows together
+     - 0.021 between the routed middles
    * - spread inside a spine tree, gated trees included, held by the tree builder
      - 0.15
-     - 0.146, 0.120 and 0.121 on spines 0, 1 and 2
+     - 0.169, 0.108 and 0.136 on spines 0, 1 and 2
    * - SRAM clock offset
      - 0
-     - none, SRAM pins at 2.410 to 2.600
+     - none, SRAM pins at 2.628 to 2.685
    * - total
      - 0.31
-     - 0.234 (2.410 to 2.643)
+     - 0.174 (2.594 to 2.767)
 
-The spread of late arrivals is how the skew target is checked. With the 5% early derate on
-the earliest sink as well, as the timer's latency report gives it, the spread is 0.504 ns
-on the rising edge (2.139 to 2.643 ns), and 0.570 ns on the falling edge, on which no flop
-samples.
+Skew is the spread of the late arrivals over every sink. ``make check-clock`` prints it and
+also the spread from the earliest early arrival to the latest late one with the
+constraints' 5% derates, and fails when either exceeds 0.6 ns. The derated spread is
+0.477 ns, from the earliest early arrival (2.291 ns at ``g_lane[7].u_lane.recip[18]``,
+whose late arrival is 2.598 ns) to the latest late one.
 
-**Against the targets.** The requirements hold the insertion of ``clk_core`` from the corner
-entry to 3.0 ns and its skew to 0.6 ns. The locked sign-off limits hold neither figure,
-so both are checked by our own clock report. Measured insertion is 2.643 ns, 0.357 ns under
-the limit. The budget of 2.83 ns on the spine that sets the insertion leaves 0.17 ns, but
-the one combination on spine 1 that sums to 3.01 ns shows that the limit is met by the
-measured delays and not by the allowances. One more level on spine 0, or tree levels at
-the tree builder's slew target of 0.09 ns (0.155 ns a level), takes most of what is left.
-Measured skew is 0.234 ns against 0.6 ns, and the skew budget is 0.31 ns.
+**Against the targets.** The requirements hold the insertion of ``clk_core`` from the
+corner entry to 3.0 ns and its skew to 0.6 ns. The locked sign-off limits hold neither
+figure, so both are checked by our own clock report. Measured insertion is 2.767 ns,
+0.233 ns under the limit, and one more tree level on spine 0 would take 0.15 to 0.18 ns
+of that. Skew is 0.174 ns and the derated spread at most 0.477 ns, against 0.6 ns.
 
 **Gated branches.** The 29 gates (``cire_clock_gate``) sit on the eight rasterizer lanes
 (500 flops each), the eight convolution lanes (140), the eight frame bank interfaces of the
@@ -549,19 +519,19 @@ clock pins are ungated. Each gate's clock pin hangs from its spine's tree like a
 The trees behind the gates are built first, and the spine trees then see each gate's clock
 pin with the latency of the tree behind it, so they clock the gate early by that amount.
 
-* Gate clock pins arrive at 1.055 to 1.869 ns, gate outputs at 1.376 to 2.134 ns (0.217
-  to 0.373 ns in the gate and the wire into it), and gated flops at 2.425 to 2.643 ns
-  against 2.426 to 2.642 ns for the ungated ones.
-* The lanes' gated trees have five to seven levels below the gate, because a lane's flops
-  are spread widely. The 500 flops of lane 0 lie between x = 15 and 1,239 um and between
-  y = 238 and 2,117 um. The gate of lane 2 sits in the middle channel, and the gates of
-  lanes 4 to 7 sit in channel 0 with most of their flops, although the Floorplan part puts
-  those lanes in the middle channel. Each gated tree hangs from its gate's spine.
+* Gate clock pins arrive at 0.938 to 2.013 ns, gate outputs at 1.201 to 2.256 ns, and gated
+  flops at 2.594 to 2.767 ns against 2.623 to 2.730 ns for the ungated ones.
+* The lanes' gated trees have six to nine levels below the gate, because a lane's flops
+  are spread widely. The 500 gated flops of lane 0 lie between x = 324 and 1,242 um and
+  between y = 323 and 2,138 um. The gates of lanes 2 and 3 sit in the middle channel and
+  those of lanes 4 to 7 in the west one, although the Floorplan part puts lanes 0 to 3 in
+  the west slice and lanes 4 to 7 in the middle one. Each gated tree hangs from its gate's
+  spine.
 * The enable of a gate is timed against the gate's early clock. The registers behind the
-  enables are clocked at about 2.5 ns, so an enable path has 0.6 to 1.6 ns less than a
-  cycle. The worst clock-gating check on the run 04 layout has 1.487 ns of setup slack in
-  ``func`` at the slow corner (``u_accum.g_bank[0].u_gate_b``) and 0.403 ns of hold slack
-  at the fast corner.
+  enables are clocked at about 2.6 to 2.8 ns, so an enable path has about 0.6 to 1.8 ns
+  less than a cycle. The worst clock-gating check has 1.466 ns of setup slack in ``func``
+  at the slow corner (``u_accum.g_bank[0].u_gate_a``) and 0.381 ns of hold slack at the
+  fast corner (``u_rl_seq.u_kernel_gate``).
 
 The balance is the same in every mode, because a gate passes the clock through the same
 arc whether its enable or its test enable opens it.
@@ -571,27 +541,55 @@ arc whether its enable or its test enable opens it.
 * In ``capture`` (``scan_mode`` = 1, ``scan_en`` = 0) each gate follows its functional
   enable, formed from the shifted-in state. A gated flop captures only when its enable is
   true. ``scan_mode`` does not reach the gates, only the reset bypass.
-* Each timing mode holds ``scan_en`` constant, so its change between shift and capture is
-  not timed. It must be settled at every gate before the next rising clock edge.
+* The SRAM clocks are not gated in scan and their enables are not blocked, so every shift
+  pulse may read or write the SRAMs and their contents are undefined after a scan test.
+  The host reloads the kernel and resets the core before functional use (Integration
+  notes, section Test).
 
-**hclk.** ``hclk`` has its own tree from the tree builder, rooted at (2,171, 2,070) um
-beside its north-edge pin at x = 2,139 um. A ``sg13g2_buf_8`` root, three
-``sg13g2_buf_16`` and 19 leaf ``sg13g2_buf_8`` reach the 114 ``hclk`` flops through three
-buffers each. They arrive at 0.454 to 0.458 ns. The inner nets are on Metal4 and Metal5
-but for 17 um of pin jogs on Metal2 and Metal3, and there are no trunk stages, no wide
-wires and no gates. Paths between the clocks are bounded without clock latency, so the
-insertion of ``hclk`` matters only to the AHB-Lite port delays, which count from its mean
-arrival.
+Each timing mode holds ``scan_en`` constant. Its change between shift and capture comes
+with the port delays of the constraints (20% of the test period against each clock), and
+``make check-scan-enable`` times it in ``capture`` with ``scan_en`` free, setup at the slow
+corner and hold at the fast one. Inside the block the change reaches the last flop about
+12 ns after the pin.
+
+=========  ==============  =============  ============================================
+clock      setup (ns)      hold (ns)      worst endpoints (setup, hold)
+=========  ==============  =============  ============================================
+clk_core   +25.758         +0.156         ``g_lane[1].u_lane.first[4]``,
+                                          ``g_lane[7].u_lane.gauss_table[26][11]``
+hclk       +31.803         +1.461         ``u_ahb.ahb_hrdata[27]``,
+                                          ``u_cdc_bridge.held_wdata[3]``
+=========  ==============  =============  ============================================
+
+**hclk.** ``hclk`` has its own tree from the tree builder, rooted at (2,181, 2,134) um
+beside its north-edge pin at x = 2,137 um. A ``sg13g2_buf_8`` root, three
+``sg13g2_buf_16`` and 18 leaf ``sg13g2_buf_8`` reach the 114 ``hclk`` flops through three
+buffers each. They arrive at 0.463 to 0.469 ns. The inner nets are on Metal4 and Metal5
+with via stacks at their pins, and there are no trunk stages, no wide wires and no gates.
+In ``func`` the clocks are asynchronous, and paths between them are bounded without clock
+latency. In the test modes both pins carry the test clock, and ``hclk`` reaches its flops
+about 2.2 ns before ``clk_core`` reaches its own. With both clocks pulsed on one edge and
+the constraints' cross-clock hold exceptions taken out, 45 ``clk_core`` endpoints fail hold
+(worst ``u_cdc_bridge.u_hclk_rst_sync.meta``, -1.729 ns at the slow corner and -0.860 ns
+at the fast one), and no ``clk_core`` to ``hclk`` path fails. A capture therefore pulses
+one clock per pattern (Integration notes, section Test), and the hold exceptions rest on
+that rule.
 
 **Open points.**
 
-* The spine wires must be checked for their layers on every layout, because the router
-  can leave one below Metal4 (``clk_tap_1`` on run 04).
 * The spine tap outputs should carry the trunk wire rule like the other designed stages.
+  On run 07 ``clk_tap_0``, the 657 um spine wire of spine 0, and the short nets from the
+  taps of spines 1 and 2 to their first balance buffers keep the default width.
 * The balance step should run again on routed parasitics, or the skew budget must keep
-  room for the shift that routing brings.
-* The budget must be summed again when the tree builder changes the depth of a spine, since
-  spine 0 has 0.17 ns left and the gated branches of spine 1 none.
+  room for the shift that routing brings. On run 07 routing happened to bring the middles
+  closer (33 ps apart before, 21 ps after), but the spine 0 tree spreads 0.169 ns against
+  its 0.15 ns item.
+* The trunk should split at the core middle. Its last corner buffer stands at x = 768 um,
+  736 um short of the middle, so the split net is 1.26 mm long and the branch outputs
+  arrive 69 ps apart.
+* The lanes' registers spread over both rasterizer slices and into the third (Floorplan
+  part), so the lane gates of spine 0 drive gated trees of six to nine levels, and the
+  latest sink of the block is a lane register behind eight of them.
 
 Floorplan
 ---------
@@ -614,9 +612,13 @@ deconvolution  work 0 over 1,      rotator, convolution lanes,    work 2 over 3,
                                    RAM
 =============  ==================  =============================  ==================
 
-Lane pair ``i`` reaches frame bank ``i`` in both frames. Columns of neighbouring slices
-stand back to back. Four bands carry the traffic between slices, and each long bus is
-registered at both ends and given a whole cycle.
+Lane pair ``i`` reaches frame bank ``i`` in both frames. No region fences the lanes, and
+the placement as built does not keep them to their slices. On run 07 lanes 2 and 3 have
+908 and 1,029 of their 1,268 registers in rasterizer 1, lanes 4 and 5 have 768 and 770 in
+rasterizer 0, and every lane has registers in all three slices. Timing is met regardless,
+and sign-off of the run 07 layout gives +0.520 ns of setup and +0.119 ns of hold slack.
+Columns of neighbouring slices stand back to back. Four bands carry the traffic between
+slices, and each long bus is registered at both ends and given a whole cycle.
 
 =====  ==============================================
 band   contents

@@ -23,7 +23,7 @@ What was measured
    * - skew, late arrivals over 21,020 sinks
      - 0.184 ns nominal, 0.174 ns on the slow hand-off SPEF; limit 0.6
    * - spread from the earliest early arrival to the latest late one, 5% derates
-     - 0.460 ns nominal, 0.476 ns scaled, 0.421 ns on the slow hand-off SPEF
+     - 0.460 ns nominal, 0.476 ns scaled, 0.477 ns on the slow hand-off SPEF
    * - gated against ungated flops, every mode
      - gated 2.382 to 2.566 ns, ungated 2.398 to 2.524 ns (nominal), the same in all
        three modes; clock-gating setup at least +1.58 ns, hold at least +0.37 ns

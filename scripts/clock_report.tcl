@@ -41,9 +41,22 @@ foreach clock_name {clk_core} {
   puts [format "%s sinks %d" $clock_name $sinks]
   puts [format "%s insertion_ns %.3f at %s" $clock_name $insertion [lindex $latest 1]]
   puts [format "%s earliest_ns %.3f at %s" $clock_name [lindex $earliest 0] [lindex $earliest 1]]
-  # The constraints derate every cell and net delay by 0.95 early and 1.05 late, and a tree
-  # path has no reconvergence, so a sink's early arrival is its late one times 0.95 / 1.05.
-  set derated_skew [expr {$insertion - [lindex $earliest 0] * 0.95 / 1.05}]
+  # The pin properties give the extremes over both corners, so the slow corner's early
+  # arrivals are asked of the timer pin by pin.
+  set earliest_early ""
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts "clock_report: no early clock arrival at [get_full_name $pin]"
+      exit 1
+    }
+    if {$earliest_early eq "" || $early < $earliest_early} {
+      set earliest_early $early
+    }
+  }
+  set derated_skew [expr {$insertion - $earliest_early}]
   puts [format "%s skew_ns %.3f" $clock_name $skew]
   puts [format "%s skew_with_derates_ns %.3f" $clock_name $derated_skew]
   if {$insertion > $clock_max_insertion || $skew > $clock_max_skew || $derated_skew > $clock_max_skew} {
