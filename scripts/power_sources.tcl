@@ -18,29 +18,35 @@ puts $out "\[power\]"
 set offset 0.0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set xs {}
+  # The SRAM grids add shorter TopMetal1 pieces over the macro columns, so a crossing
+  # counts only where a strap is under it.
+  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
         continue
       }
       if {[$box getDY] > [$box getDX]} {
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
-  set xs [lsort -real -unique $xs]
-  if {![llength $xs]} {
+  set straps [lsort -real -index 0 -unique $straps]
+  if {![llength $straps]} {
     error "power sources: no TopMetal1 strap on $net_name"
   }
   set points {}
   for {set y [expr {$first_y + $offset}]} {$y < $last_y} {set y [expr {$y + $chip_pitch}]} {
-    foreach x $xs {
-      lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
+    foreach strap $straps {
+      lassign $strap x low high
+      if {$y > $low && $y < $high} {
+        lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
+      }
     }
   }
   puts $out "sources.$net_name = \[[join $points {, }]\]"
-  puts "$net_name: [llength $xs] straps, [llength $points] feed points"
+  puts "$net_name: [llength $straps] straps, [llength $points] feed points"
   set offset [expr {$chip_pitch / 2.0}]
 }
 close $out

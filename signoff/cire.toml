@@ -1,4 +1,4 @@
-include = "signoff/cire.limits.toml"
+include = ["signoff/cire.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
