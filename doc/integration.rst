@@ -127,18 +127,18 @@ The supply pins are the block's TopMetal1 straps, 6.0 um wide and running the fu
 of the core. VDD and VSS straps alternate, each net at a 100 um pitch, VDD from
 x = 40.36 um, 30 of each net. The SRAM grids add two VDD and three VSS pieces of
 TopMetal1 over the macro columns (y = 237 to 1,856 um, one of them 1.64 um wide), which
-belong to the supply pins too, so the feed point count below takes 32 VDD and 33 VSS
-straps.
+belong to the supply pins too. A crossing counts as a feed point only where a strap lies
+under it.
 
 We assume the chip's TopMetal2 carries horizontal VDD and VSS straps at the same 100 um
 pitch over the block, VSS 50 um above VDD, and joins each crossing with the block strap of
 the same net. The first VDD crossing row lies 25 um above the core's lower edge. That gives
-672 VDD and 693 VSS feed points, which ``make power-sources`` writes from the final layout
-for sign-off's drop check. A coarser TopMetal2 pitch needs a new drop run on the block.
+664 VDD and 678 VSS feed points, which ``make power-sources`` writes from the final layout
+and sign-off's drop check reads (``signoff/power_sources.toml``). A coarser TopMetal2 pitch
+needs a new drop run on the block.
 
 The block's static drop limit is 3% of the supply on each net, counted from the feed
-points down to the cell pins. We plan its share as follows (estimate, before the first
-power run):
+points down to the cell pins. We planned its share as follows before the first power run.
 
 =========================================  =====
 part of the grid                           share
@@ -148,8 +148,9 @@ TopVia1 and Metal5 straps                  1.0%
 via stacks, Metal1 rails, Metal4 stitches  1.5%
 =========================================  =====
 
-The drop in the chip's TopMetal2, pads and package adds to the block's. The chip's own
-share must therefore fit in its total limit above these 3%.
+Sign-off measures 0.37% on VDD and 0.33% on VSS at the feed points (run 11), well inside
+the block's 3%. The drop in the chip's TopMetal2, pads and package adds to the block's.
+The chip's own share must therefore fit in its total limit above the block's 3%.
 
 Reserved Metal5 tracks
 ----------------------
@@ -170,8 +171,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed database of the ECO stage, with the
-checks below, and stops on the first that fails. The views of run 07 are the ones that
-release 1.0 names.
+checks below, and stops on the first that fails. Release 1.0 holds the views that run 11
+built from a clean checkout.
 
 .. list-table::
    :header-rows: 1
