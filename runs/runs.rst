@@ -66,6 +66,78 @@ figures are in the records.
      - 0
      - 6.32, 70.6%
 
-Records: ``01_first_synthesis.rst``, ``02_first_route.rst``, ``03_balanced_tree.rst``,
-``04_power_stitches.rst``, ``05_signoff_with_lock.rst``, and ``checks_seen_failing.rst`` for the project's own checks.
-``signoff.csv`` holds the figures of run 04 that sign-off's record check compares.
+   * - 06 trunk shapes by class and cause
+     - ``200a381``
+     - run 04's layout rebuilt, classified
+     - +0.469
+     - 0
+     - +0.120
+     - 107
+     - 0
+     - 6.32, 70.6%
+
+   * - 07 via stacks on trunk pins, outline of 1,283 reserved pitches
+     - ``f949dca``
+     - ECO; trunk segments below Metal4 1,158 to 0
+     - +0.522
+     - 0
+     - +0.114
+     - 114
+     - 0
+     - 6.32, 70.6%
+
+   * - 08 clock tree review
+     - ``3fe305f``
+     - timing of run 07's layout in three modes and two corners
+     - +0.522
+     - 0
+     - +0.114
+     - 114
+     - 0
+     - 6.32, 70.6%
+
+   * - 09 DRC with the kit's extra rules
+     - ``811dacb``
+     - whole sign-off with the extra rules on run 07's layout; see the record
+     - +0.520 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 114
+     - 0
+     - 6.32, 70.6%
+
+   * - 10 clean-checkout sign-off
+     - ``99e342e``
+     - ``make signoff``: SIGNOFF PASS, 10 project steps passed; drop fed over whole straps
+     - +0.520 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 114
+     - 0
+     - 6.32, 70.6%
+
+   * - 11 clean-checkout sign-off with the feed points
+     - ``12249eb``
+     - ``make signoff``: SIGNOFF PASS with the feed points, 10 project steps passed
+     - +0.520 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 114
+     - 0
+     - 6.32, 70.6%
+
+   * - 12 release 1.0
+     - ``12249eb``
+     - ``signoff run --release``: SIGNOFF PASS, 30 checks
+     - +0.520 (sign-off)
+     - 0
+     - +0.119 (sign-off)
+     - 114
+     - 0
+     - 6.32, 70.6%
+
+Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
+``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
+``09_extra_rules.rst``, ``10_clean_signoff.rst``, ``11_signoff_of_record.rst``,
+``12_release.rst``, and ``checks_seen_failing.rst`` for the project's own checks.
+``signoff.csv`` holds the figures of run 07's layout that sign-off's record check compares.

@@ -7,37 +7,47 @@ goes on in the other. The result leaves on a 64-bit valid/ready link, and a 32-b
 AHB-Lite slave on its own clock sets it up. The block is one flat level on IHP SG13G2 at
 125 MHz, with 13 single-port SRAMs from the kit.
 
-<img src="doc/layout.png" width="480" alt="routed cire: six upright SRAM columns, three channels">
+<img src="doc/layout.png" width="640" alt="routed cire: placed cells by unit, SRAM columns and the clk_core trunk">
 
-The routed block of run 04 (TopMetal1 supply straps shown): frame columns A0/B0 to A3/B3
-in the two rasterizer slices, the work banks and kernel RAM in the deconvolution slice.
+The routed block of run 07: placed cells coloured by unit, the frame columns A0/B0 to
+A3/B3 of the two rasterizer slices, the work banks W0 to W3 and the kernel RAM K of the
+deconvolution slice, and the `clk_core` trunk and spines from the southwest corner.
 
-**Not signed off yet.** A whole sign-off run on the routed block gives SIGNOFF PASS
-(run 05: 30 checks passed, lock and record included, DRC with the kit's main rules), but
-the project's compliance report still counts 1,213 clock trunk segments below Metal4,
-where the rule asks for zero. The figures below come from commit `4a89148` (runs 04 and
-05, records in `runs/`).
+**Signed off.** One `make signoff` from a clean checkout of commit `12249eb` (run 11)
+gives SIGNOFF PASS at `cire` with the locked limits and the outline goal, every project
+script passes, and the compliance report reads zero for all three rules. The kit's extra
+DRC rules are not closed: five of their six decks (every metal, via and latch-up rule)
+passed with no marker on this layout, but the deck of front-end, device, seal and fill
+rules did not finish (run 09). Release 1.0 is below.
 
 ## Targets
 
+Figures are from run 11 (commit `12249eb`) unless the run column says otherwise; runs 07
+to 12 have the same layout, DEF for DEF.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, three modes, slow corner, 5% OCV, extracted | met at 125 MHz and 50 MHz | +0.500 ns (func), +6.134 ns (shift, capture) | 04, sign-off `slack` |
-| hold, three modes, slow and fast | met | +0.127 ns (fast), +0.364 ns (slow) | 04, sign-off `slack` |
-| event link budget | 3.2 ns in and out | constrained as given, timed from the mean clock arrival | 04, sign-off `sdc`, `slack` |
-| image link budget | 4.0 ns in and out | as above | 04 |
-| AHB-Lite budget | 9 ns in and out | as above | 04 |
-| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.643 ns | 04, `make check-clock` |
-| `clk_core` skew over every sink, SRAM clock pins included | at most 0.6 ns | 0.234 ns | 04, `make check-clock` |
-| static IR drop | at most 3% per rail | 0.40% VDD, 0.30% VSS at the assumed TopMetal2 crossings | 04, sign-off `ir` |
-| clock trunk segments below Metal4 | 0 | **1,213** (open) | 04, `make check-compliance` |
-| block shapes on reserved Metal5 tracks | 0 | 0 | 04, `make check-compliance` |
-| unpadded cells of five or more signal pins | 0 | 0 | 04, `make check-compliance` |
-| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes (8,192 lane-cycles) | 04, bench `+test=workload` |
-| utilization | 61% at the start, 1.4:1 | 61.1% at the floorplan, 70.6% routed | 04 |
-| size | about 105,000 instances (estimate) | 128,848 cells synthesized, 154,265 placed (buffers, scan and repair included) | 01, 04 |
-| DRC, LVS | clean, no waiver | 0 markers (main rules), LVS clean | 04, sign-off `drc`, `lvs` |
-| power on the workload | (no target) | 220.4 mW, of which clock 67.5 mW and SRAMs 37.1 mW | 04, sign-off `power` |
+| setup, three modes, three corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.520 ns (func, slow), +6.177 ns (shift, capture) | 11, sign-off `slack` |
+| hold, three modes, three corners | met | +0.119 ns (fast), +0.374 ns (slow) | 11, sign-off `slack` |
+| event link input delay | 3.2 ns | constrained as given, met | 11, sign-off `sdc`, `slack` |
+| image link output delay | 4.0 ns | as above | 11 |
+| AHB-Lite input and output delay | 9 ns | as above | 11 |
+| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.767 ns (slow corner, hand-off parasitics) | 11, `make check-clock` |
+| `clk_core` skew over every sink, SRAM clock pins included | at most 0.6 ns | 0.174 ns; 0.477 ns from the earliest early to the latest late arrival with derates | 11, `make check-clock` |
+| static IR drop | at most 3% per rail | 0.37% VDD, 0.33% VSS, fed at the 664 and 678 assumed TopMetal2 crossings | 11, sign-off `ir` |
+| clock trunk segments below Metal4 | 0 | 0 (1,213 in run 04) | 11, `make check-compliance` |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 11, `make check-compliance` |
+| unpadded cells of five or more signal pins | 0 | 0 | 11, `make check-compliance` |
+| outline | 1.4:1, 61% at the start, fixed at freeze | 3,007.20 x 2,155.44 um (6,481,839 um2, in the locked band), 61.1% at the floorplan, 70.6% routed | 11, sign-off `goals` |
+| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | 11, bench `+test=workload` |
+| Richardson-Lucy pass at K = 15 | about 116,000 cycles at 8 lanes | 115,472 cycles (`FIGURE pass_cycles`) | 11, bench `+test=k15` |
+| size | about 105,000 instances (estimate) | 128,848 cells synthesized, 154,081 placed (buffers, scan and repair included) | 01, 11 |
+| DRC, LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 0 markers in five of six decks, the sixth not finished | 11, sign-off `drc`, `lvs`; 09 |
+| power on the workload | (no target) | 219.7 mW, of which clock 66.7 mW and SRAMs 37.1 mW | 11, sign-off `power` |
+
+The size row is over the estimate because the angle and row tables are flip-flops with a
+hold multiplexer and the divider keeps its registers; the locked planned size of 210,000
+cells is set at twice the estimate on purpose, and sign-off's size check passes.
 
 ## RTL freeze
 
@@ -54,44 +64,78 @@ from a report, a review or a failing test.
 Closed:
 
 * Specification (`doc/specification.rst`, `doc/interface.rst`, `doc/arithmetic.rst`),
-  integration notes and the design review table (`doc/design_review.rst`).
+  integration notes and the design review (`doc/design_review.rst`), including a review
+  of the clock tree as built (rows CT1 to CT8).
 * Bit-exact reference model (`model/`) and generated cases (`tests/cases/`).
 * Full RTL at LANES = 8 and the self-checking testbench (12 runs, about 6 s in
-  Verilator); sign-off's bench, coverage and mutants (28 of 30, and 17 of 20 in control
-  logic) pass.
-* A whole sign-off run on the routed full-size block in all three modes and three
-  corners: SIGNOFF PASS with 30 checks passed (run 05).
-* Equivalence of the synthesized and of the final netlist with the RTL, in CI.
-* The project's own checks (floorplan, flow gate, clock, utilization, LEF tracks,
-  four-state reset simulation, scan shift simulation through all 16 chains) pass, and
-  each was seen to fail on a bad input (`runs/checks_seen_failing.rst`).
-* Hand-off views from the final database (`make handoff`).
-* RTL freeze, below.
+  Verilator), with a run that checks every port's reset value between clock edges.
+* Clock trunk compliance: every trunk pin gets a straight via stack before detailed
+  routing, and the ECO stage mends any that the router moves (run 07).
+* A whole sign-off run from a clean checkout: SIGNOFF PASS with the drop fed at the
+  assumed TopMetal2 crossings (run 11); before run 11 the drop check fed the whole
+  straps, because the feed point file was not included in the configuration.
+* Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
+  CI.
+* The project's own checks (floorplan, flow gate, clock, scan enable timing, utilization,
+  compliance, LEF tracks, four-state reset simulation, scan shift simulation through all
+  16 chains, hand-off view checks) pass, and each was seen to fail on a bad input
+  (`runs/checks_seen_failing.rst`).
+* Hand-off views (`make handoff`): GDS, LEF abstract, scan netlist and chain order,
+  Liberty and SPEF per corner, SDC per mode; see Integration notes, section Hand-off
+  views.
 
 Open:
 
-* Clock trunk segments below Metal4: 1,213 short Metal2 and Metal3 jogs at trunk buffer
-  pins remain after routing the trunks first on Metal4 and Metal5. Listed in
-  `signoff/pending`.
-* The clock tree as built differs from the plan's (two trunk stages to the split, gates
-  on the spine taps) and has not had a review of its own as an architecture change.
-* DRC ran without the kit's extra rules, which sign-off leaves out below a release.
+* The kit's extra DRC rules: the deck of front-end, device, seal ring and fill rules did
+  not finish in two tries, each ended by the machine running out of memory beside
+  another run (run 09). Every other extra rule passed with no marker.
 * LANES = 4 is not available: the accumulation control and the sequencer are written for
-  eight lanes. Against the requirements' 105,000 instances, LANES = 4 (about 88,000 cells,
-  estimated) would come nearer than LANES = 8; against the locked planned size of 210,000,
-  LANES = 8 is nearer.
-* The cell count is 24% over the plan, mainly from flip-flop tables (run 01).
+  eight lanes. LANES = 4 (about 88,000 cells, estimated) would come nearer the
+  requirements' 105,000 instances.
+* The clock tree's own open points (Specification, section Clock tree): the spine tap
+  outputs have no wide-wire rule, the balance step runs on placement parasitics, the last
+  corner buffer is not at the core middle, and the lanes' registers spread over both
+  rasterizer slices because no region fences them.
+* `scan_en` reaches the flops through a chain of small buffers rather than a tree; its
+  change is timed and meets the test period with 25.8 ns to spare.
+* No ATPG was run, so the fault coverage of the scan chains is not known.
 * Known weaknesses of the exponent rules (Arithmetic, section Error budget): a kernel with
   a zero quadrant gives a blank image, and a very light quadrant or a sharply falling
   ratio maximum costs precision.
-* The LEF abstract is written without merging shapes, so that the reserved tracks stay
-  open, and is about 300 MB.
-* Five mutants survive; each was examined and found to change nothing that a legal input
-  can show at the ports (valid and group registers cleared on the first clock edge of
-  reset, a bank write grant no kernel size reaches, an SRAM read enable during writes, a
-  kernel-wait flag the one-at-a-time bridge cannot expose).
+* Five mutants survive. Two remove the asynchronous clear of a register that the first
+  clock edge of reset clears anyway (`valid_a` of convolution lane 4, the sequencer's
+  `issue_group`); the reset run checks every port between clock edges and neither can be
+  seen there. The other three change nothing a legal input can show at the ports (a bank
+  write grant no kernel size reaches, an SRAM read enable during writes, a kernel-wait
+  flag the one-at-a-time bridge cannot expose).
 * `frame_saturation`, a 67-million-cycle bench run that saturates a pixel, lies outside
   the sign-off bench; `make bench-long` runs it (it passed in about 21 minutes).
+* Sign-off's equivalence check rests 2,259 of its 77,715 compare points (partial products
+  of the convolution lanes) on 20,000 random cycles rather than a proof; the project's own
+  equivalence job in CI proves the final netlist against the RTL.
+* Not checked on the hand-off views: the abstract in a router other than OpenROAD's, the
+  antenna areas against a chip-level antenna run, and a typical-corner SDC.
+
+## Release 1.0
+
+Release 1.0 is the block of commit `12249eb`, tagged `v1.0` on the commit that records
+it. It rests on run 11 (one `make signoff` from a clean checkout: SIGNOFF PASS and every
+project check passed) and run 12 (`signoff run signoff/cire.toml --release` on the same
+build: SIGNOFF PASS, 30 checks). Records: `runs/11_signoff_of_record.rst`, `runs/12_release.rst`,
+`runs/09_extra_rules.rst`.
+
+| view | file | checked on it |
+|---|---|---|
+| routed GDS | `cire.gds` | sign-off's DRC (main rules) and LVS |
+| LEF abstract | `cire.lef` | reserved tracks open, height in whole reserved pitches, read back with the kit's LEF |
+| scan netlist and chain order | `cire.v`, `cire_scan_chains.tsv` | chains traced in the netlist, scan shift simulation through all 16 chains |
+| constraints | `cire_func.sdc`, `cire_shift.sdc`, `cire_capture.sdc` and `_fast` versions | read with the netlist and SPEF: no unconstrained endpoint or unmatched pattern |
+| timing models | `cire_slow.lib`, `cire_typical.lib`, `cire_fast.lib` | every port's arcs, no arc between the clocks, held against the routed block within 6 ps |
+| parasitics | `cire_slow.spef`, `cire_typical.spef`, `cire_fast.spef` | extracted as sign-off extracts |
+
+`make handoff` writes them to `build/handoff/`; Integration notes, section Hand-off views,
+says how each is built and used. Open at the release: the extra DRC rules' front-end deck
+(run 09) and the items under Open above.
 
 ## Building and testing
 
@@ -99,21 +143,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks with mutants, synthesis, `signoff run --early` on the
-netlist and on the placed DEF, the flow at full size through the ECO stage, the floorplan
-check, the flow gate and the equivalence of the last netlist, and ends with a count of
-passed and failed steps.
+It runs sign-off's function checks with mutants and coverage, synthesis, `signoff run
+--early` on the netlist and on the placed DEF, the flow at full size through the ECO
+stage, the floorplan check, the flow gate and the equivalence of the last netlist, and
+ends with a count of passed and failed steps.
 
-Other targets: `make final` (GDS and DEF), `make signoff` (the whole sign-off),
-`make handoff` (GDS, LEF, Liberty and SPEF per corner, scan netlist and chain file, SDC per
-mode, scan shift simulation), the `check-*` targets for the project's own checks,
-`make power-sources`, `make picture` and `make bench-long`. `build/` holds every result
-and is rebuilt from committed files; a stage is redone when its inputs' content changes.
+`make signoff` builds the block from a clean checkout to GDS, runs the whole sign-off and
+every project check, and builds the hand-off views. Other targets: `make final` (GDS and
+DEF), `make handoff`, the `check-*` targets for the project's own checks,
+`make clock-stages`, `make power-sources`, `make picture` and `make bench-long`. `build/`
+holds every result and is rebuilt from committed files; a stage is redone when its
+inputs' content changes.
 
 Needed on the machine: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenROAD
-(pictures), KLayout's Python module, the IHP SG13G2 kit at `$PDK_ROOT` and the open flow's
-IHP platform files at `$FLOW_HOME` (extraction rules and KLayout layer map).
+(hand-off parasitics), KLayout's Python module, the IHP SG13G2 kit at `$PDK_ROOT` and the
+open flow's IHP platform files at `$FLOW_HOME` (extraction rules and KLayout layer map).
 
 ## Layout of the repository
 
