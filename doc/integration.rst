@@ -183,7 +183,8 @@ built from a clean checkout.
      - checked
    * - ``cire.gds``
      - routed block with the kit's cells and SRAM layouts merged
-     - sign-off's DRC (main rules, and the extra rules once, run 09) and LVS
+     - sign-off's DRC with the main rules and LVS; the extra rules' metal, via and
+       latch-up decks with no marker, the front-end deck not finished (run 09)
    * - ``cire.lef``
      - abstract: outline, site, pins, merged obstructions on Metal1 to Metal4 and
        TopMetal1, Metal5 strips between the reserved tracks (about 200 KB)
