@@ -10,7 +10,7 @@ HANDOFF_CHAINS   ?= $(dir $(HANDOFF_DB))scan_chains.tsv
 HANDOFF_ESTIMATE ?= $(if $(filter floorplan pdn place cts,$(basename $(notdir $(HANDOFF_DB)))),1)
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift capture
-HANDOFF_SDC_NAMES := $(HANDOFF_MODES) $(addsuffix _fast,$(HANDOFF_MODES))
+HANDOFF_SDC_NAMES := $(HANDOFF_MODES) $(addsuffix _fast,$(HANDOFF_MODES)) $(addsuffix _typical,$(HANDOFF_MODES))
 
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_scan_chains.tsv $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner).lib) \
@@ -61,9 +61,9 @@ $(HANDOFF)/$(TOP)_%.spef: scripts/handoff_spef.tcl scripts/handoff_setup.tcl $(H
 
 # CONSTRAINTS
 # The port delays are plain numbers at the clock arrival of one corner, with its
-# parasitics: the slow corner for each mode's main file, and the fast corner, where hold is
-# checked as well, for a second file. A rule with the shorter stem wins in make, so the
-# fast files take the second rule.
+# parasitics: the slow corner for each mode's main file, the fast corner, where hold is
+# checked as well, for a second file, and the typical corner for a third. A rule with the
+# shorter stem wins in make, so the fast and typical files take the later rules.
 handoff_spef = $(if $(HANDOFF_ESTIMATE),,$(HANDOFF)/$(TOP)_$(1).spef)
 
 $(HANDOFF)/$(TOP)_%.sdc: scripts/handoff_sdc.tcl $(SDC) $(HANDOFF_SCRIPTS) $(call handoff_spef,slow)
@@ -74,22 +74,27 @@ $(HANDOFF)/$(TOP)_%_fast.sdc: scripts/handoff_sdc.tcl $(SDC) $(HANDOFF_SCRIPTS) 
 	$(call handoff_view,$<,$(HANDOFF)/sdc_$*_fast.log,CIRE_SDC=$(SDC) CIRE_CORNER=fast \
 	  CIRE_SPEF=$(call handoff_spef,fast) timing_mode=$*)
 
+$(HANDOFF)/$(TOP)_%_typical.sdc: scripts/handoff_sdc.tcl $(SDC) $(HANDOFF_SCRIPTS) $(call handoff_spef,typical)
+	$(call handoff_view,$<,$(HANDOFF)/sdc_$*_typical.log,CIRE_SDC=$(SDC) CIRE_CORNER=typical \
+	  CIRE_SPEF=$(call handoff_spef,typical) timing_mode=$*)
+
 # Each file is read into the timer with the hand-off netlist and its corner's SPEF. It
 # must leave no unconstrained endpoint and no pattern that matches nothing, and give every
 # port the slack that the project's constraints give it there (outputs no more).
-sdc_corner = $(if $(filter %_fast,$(1)),fast,slow)
+sdc_corner = $(if $(filter %_fast,$(1)),fast,$(if $(filter %_typical,$(1)),typical,slow))
+sdc_mode = $(patsubst %_typical,%,$(patsubst %_fast,%,$(1)))
 sdc_timing = env CIRE_NETLIST=$(HANDOFF)/$(TOP).v CIRE_CORNER=$(call sdc_corner,$(1)) \
   CIRE_SPEF=$(HANDOFF)/$(TOP)_$(call sdc_corner,$(1)).spef
 
 .PRECIOUS: $(HANDOFF)/sdc_reference_%.txt
 
 $(HANDOFF)/sdc_reference_%.txt: scripts/handoff_port_slacks.tcl scripts/handoff_setup.tcl $(SDC) \
-    $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
-	$(call sdc_timing,$*) CIRE_SDC=$(SDC) timing_mode=$(patsubst %_fast,%,$*) CIRE_SLACKS=$@ \
+    $(HANDOFF)/$(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+	$(call sdc_timing,$*) CIRE_SDC=$(SDC) timing_mode=$(call sdc_mode,$*) CIRE_SLACKS=$@ \
 	  $(call layout,$<,$(HANDOFF)/sdc_reference_$*.log)
 
 $(HANDOFF)/sdc_%.passed: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF)/sdc_reference_%.txt scripts/check_handoff_sdc.tcl \
-    scripts/handoff_setup.tcl $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
+    scripts/handoff_setup.tcl $(HANDOFF)/$(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 	rm -f $@
 	$(call sdc_timing,$*) CIRE_MODE=$* CIRE_VIEW_SDC=$< CIRE_REFERENCE=$(HANDOFF)/sdc_reference_$*.txt \
 	  $(call layout_check,scripts/check_handoff_sdc.tcl,$(HANDOFF)/sdc_check_$*.log)
