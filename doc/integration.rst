@@ -202,8 +202,9 @@ built from a clean checkout.
    * - ``cire_<corner>.spef``
      - parasitics at the slow, typical and fast corners
      - extracted as sign-off extracts; no check of its own
-   * - ``cire_<mode>.sdc``, ``cire_<mode>_fast.sdc``
-     - constraints per mode at the slow corner, and at the fast corner for hold
+   * - ``cire_<mode>.sdc``, ``cire_<mode>_fast.sdc``, ``cire_<mode>_typical.sdc``
+     - constraints per mode at the slow corner, at the fast corner for hold, and at the
+       typical corner
      - read with the netlist and SPEF: no unconstrained endpoint, no unmatched pattern,
        port slacks as under the block's own constraints
 
@@ -293,7 +294,8 @@ Constraints
 -----------
 
 Each mode has one SDC file for the slow corner (``cire_func.sdc``, ``cire_shift.sdc``,
-``cire_capture.sdc``) and one for the fast corner (``cire_func_fast.sdc`` and so on). A
+``cire_capture.sdc``), one for the fast corner (``cire_func_fast.sdc`` and so on) and one
+for the typical corner (``cire_func_typical.sdc`` and so on). A
 file holds plain commands and sources nothing. In the order of the block's own
 constraints, with their comments, it gives the clocks and their uncertainty, the mode's
 case analysis, the 5% derates, the driver and load of every port, the port delays, the
@@ -316,19 +318,23 @@ clk_core  slow    ``u_accum.g_bank[3].din_a[22]$_SDFF_PP0_``        2.360  2.671
 hclk      slow    ``u_cdc_bridge.held_wdata[24]$_DFFE_PP_``         0.407  0.466
 clk_core  fast    ``g_lane[3].u_lane.axis_z[15]$_DFFE_PP0P_``       1.054  1.216
 hclk      fast    ``u_ahb.ahb_hrdata[27]$_DFF_PN0_``                0.174  0.202
+clk_core  typical ``u_accum.max_level3[2]$_DFF_PP0_``               1.532  1.739
+hclk      typical ``u_cdc_bridge.held_wdata[14]$_DFFE_PP_``         0.257  0.296
 ========  ======  ================================================  =====  =====
 
-Arrivals are in ns after the clock edge at the block's pin (run 07). For example, the
+Arrivals are in ns after the clock edge at the block's pin, on the layout of run 07 (the
+typical rows were written from that same layout by ``make handoff`` on the commit that
+added the typical files). For example, the
 event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.871 ns (``-max``) and
 2.360 ns (``-min``) at the slow corner, and the image link's 4.0 ns gives ``img_data`` an
 output delay of 1.640 ns (``-max``) and -2.671 ns (``-min``).
 
-The arrival differs by about 1.4 ns between the corners, so each file must be used at its
-own corner only. ``make handoff-sdc`` reads each file into the timer with the hand-off
+The arrival differs by about 1.4 ns between the slow and fast corners, so each file must
+be used at its own corner only. ``make handoff-sdc`` reads each file into the timer with the hand-off
 netlist and its corner's SPEF. Each file leaves no unconstrained endpoint and no pattern
 that matches nothing. Every input reads the same setup and hold slack as under the
-block's own constraints. Outputs read up to 0.165 ns less at the slow corner and 0.077 ns
-less at the fast one, because a plain number gets no credit for the part of the block's
+block's own constraints. Outputs read up to 0.165 ns less at the slow and typical corners
+and 0.077 ns less at the fast one, because a plain number gets no credit for the part of the block's
 clock tree that the reference register shares with the output register. That credit does
 not exist for a register outside the block, so the plain number is the right view for the
 chip.

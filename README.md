@@ -113,8 +113,8 @@ Open:
 * Sign-off's equivalence check rests 2,259 of its 77,715 compare points (partial products
   of the convolution lanes) on 20,000 random cycles rather than a proof; the project's own
   equivalence job in CI proves the final netlist against the RTL.
-* Not checked on the hand-off views: the abstract in a router other than OpenROAD's, the
-  antenna areas against a chip-level antenna run, and a typical-corner SDC.
+* Not checked on the hand-off views: the abstract in a router other than OpenROAD's, and
+  the antenna areas against a chip-level antenna run.
 
 ## Release 1.0
 
