@@ -120,7 +120,7 @@ $(HANDOFF)/liberty_arcs.passed: scripts/check_handoff_liberty.tcl $(HANDOFF_LIBS
 # Setup, hold and clock to output at sample ports, timed once through each corner's model
 # and once through the routed netlist with its SPEF. The table goes into the integration
 # notes.
-HANDOFF_COMPARE_CORNERS := slow fast
+HANDOFF_COMPARE_CORNERS := slow typical fast
 HANDOFF_COMPARE := $(HANDOFF)/compare
 
 $(HANDOFF_COMPARE)/%_routed.txt: scripts/handoff_model_compare.tcl scripts/handoff_setup.tcl \
