@@ -59,6 +59,11 @@ None of the bad inputs is kept in the repository.
        obstructions
      - ``cire has no site`` after the reader's own warning, and ``1824 obstruction
        rectangles have no design rule width``, exit 1 both times
+   * - abstract read-back, clock pins (``make handoff-lef``)
+     - the abstract of the routed database as written before its clock pins took
+       ``USE CLOCK``
+     - ``no CLOCK pin clk_core`` and ``no CLOCK pin hclk``, exit 1; the abstract as written
+       now gives ``pins SIGNAL 288 CLOCK 2 POWER 1 GROUND 1`` and 0 problems
    * - timing model arcs (``make handoff-liberty``)
      - copies of the hand-off Liberty of run 04's layout, one with a setup arc removed and
        an ``hclk`` arc moved to ``clk_core``, one with the slow model given as the fast one

@@ -53,7 +53,7 @@ foreach mterm [$master getMTerms] {
     problem "pin [$mterm getName] has no shape"
   }
 }
-foreach {pin use} {VDD POWER VSS GROUND} {
+foreach {pin use} {VDD POWER VSS GROUND clk_core CLOCK hclk CLOCK} {
   set mterm [$master findMTerm $pin]
   if {$mterm eq "NULL" || [$mterm getSigType] ne $use} {
     problem "no $use pin $pin"

@@ -264,6 +264,10 @@ set uses {POWER POWER GROUND GROUND CLOCK CLOCK ANALOG ANALOG}
 foreach name [lsort -dictionary [dict keys $pins]] {
   set bterm [dict get $pins $name]
   set use [expr {[dict exists $uses [$bterm getSigType]] ? [dict get $uses [$bterm getSigType]] : "SIGNAL"}]
+  # The pin placer leaves every port a signal, so a clock port is found by its net.
+  if {$use eq "SIGNAL" && [$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "CLOCK"} {
+    set use CLOCK
+  }
   set direction [expr {[$bterm getIoType] eq "FEEDTHRU" ? "INOUT" : [$bterm getIoType]}]
   puts $out "  PIN $name"
   puts $out "    DIRECTION $direction ;"

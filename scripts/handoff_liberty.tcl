@@ -39,3 +39,20 @@ puts "hand-off: $dropped set_driving_cell lines left out of the $corner model's 
 read_sdc $constraints
 
 write_timing_model -library_name cire_$corner -cell_name cire $::env(CIRE_VIEW)
+
+# AREA
+# The model writer gives the area of the placed cells, fill cells included. The chip counts
+# a block by its outline, so the cell's area is set to the die area.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set footprint [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
+set file [open $::env(CIRE_VIEW)]
+set model [read $file]
+close $file
+if {![regsub {(cell \("cire"\) \{\s*area : )[0-9.]+;} $model "\\1$footprint;" model]} {
+  error "hand-off: no area line in the cell group of $::env(CIRE_VIEW)"
+}
+set file [open $::env(CIRE_VIEW) w]
+puts -nonewline $file $model
+close $file
+puts "hand-off: $corner model area set to the die area, $footprint um2"
