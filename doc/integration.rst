@@ -11,13 +11,16 @@ TopMetal2 over the block belongs to the chip.
 We ask the chip team to place the block in R0 or MX, with its origin on a multiple of
 0.48 um in x and of 1.68 um in y. The y step keeps the reserved Metal5 tracks on the
 chip's bus tracks, and the height of 2,155.44 um (1,283 reserved pitches) keeps them
-there after an MX flip.
+there after an MX flip. An MX flip also swaps the north and south edges below, so the
+AHB-Lite pins then face south and ``clk_core`` enters at the northwest corner.
 
 Ports by edge
 -------------
 
 What the ports do is specified in the Interface part of the specification. The budgets
-below are the chip's share of each period, outside the block.
+below are the chip's share of each period, outside the block, for setup. The chip's hold
+budget is 0 ns at every port: an input may change at the clock edge and no earlier, and
+an output is held until the edge.
 
 =====  ================================================  ====  =========  ============  ==============
 edge   ports                                             pins  layer      clock         chip budget
@@ -31,15 +34,20 @@ north  ``ahb_hsel``, ``ahb_haddr[11:0]``,                86    Metal4     hclk  
        ``ahb_hready``, ``ahb_hreadyout``,
        ``ahb_hrdata[31:0]``, ``ahb_hresp``
 north  ``irq``                                           1     Metal4     hclk          4 ns (20%)
-north  ``hclk``, ``hresetn``                             2     Metal4     clock, reset
-south  ``clk_core``, ``core_rst_n``                      2     Metal4     clock, reset
+north  ``hclk``, ``hresetn``                             2     Metal4     clock, reset  ``hresetn`` 4 ns (20%)
+south  ``clk_core``, ``core_rst_n``                      2     Metal4     clock, reset  see Resets
 south  ``scan_mode``, ``scan_en``, ``scan_in[15:0]``,    34    Metal4     test          20% of period
        ``scan_out[15:0]``
-face   ``VDD``, ``VSS``                                  60    TopMetal1  supply
+face   ``VDD``, ``VSS``                                  2     TopMetal1  supply
 =====  ================================================  ====  =========  ============  ==============
 
 The limits assume a driver of ``sg13g2_buf_4`` on every input and a 20 fF load on every
-output. No pin is on Metal5.
+output. No pin is on Metal5. In the test modes every budget is 20% of the 50 ns test
+period. The supply pins are 65 TopMetal1 shapes (VDD 32, VSS 33, see Power grid), and
+the clock pins carry ``USE CLOCK`` in the abstract. ``ahb_htrans[0]`` is not connected
+inside the block (the slave never reads it), and the pin placer put its pin at the
+northwest corner (x = 1.82 um), far from the other AHB-Lite pins. It may be tied or left
+open.
 
 Clocks
 ------
@@ -47,7 +55,7 @@ Clocks
 * ``clk_core`` (125 MHz) enters at the southwest corner, at the west end of the south
   edge. At the slow corner the Liberty model gives its clock tree path as 2.34 ns early
   and 2.56 ns late at a sharp input edge, and the block's own clock report gives an
-  insertion of 2.767 ns with the constraints' derates (limit 3.0 ns, run 07).
+  insertion of 2.767 ns with the constraints' derates (limit 3.0 ns, run 11).
 * ``hclk`` (50 MHz) enters on the north edge beside the AHB-Lite pins. Its tree path is
   0.38 ns early and 0.40 ns late at the slow corner.
 * The two clocks are asynchronous. Only synchronized toggles and qualified buses cross
@@ -60,7 +68,9 @@ Resets
 
 * ``core_rst_n`` and ``hresetn`` are active low and asserted asynchronously. The block
   synchronizes the release of ``core_rst_n`` to ``clk_core``, so the chip may release it
-  at any time.
+  at any time. Its assertion must reach the pin within 8 ns of the chip's own reset
+  event (one ``clk_core`` period). In the test modes the pin drives the flops directly
+  and has the 20% budget of the other test inputs.
 * ``hresetn`` is the AHB-Lite bus reset and must be released on ``hclk``, like the
   master's. The slave takes it without a synchronizer, so that a transfer in the first
   cycle after release is served, and its release is timed against ``hclk``.
@@ -89,7 +99,7 @@ tests them.
 * ``scan_en`` changes with the same port delays as the other test inputs (20% of the
   test period against each clock). Inside the block it settles about 12 ns after the
   pin, and ``make check-scan-enable`` times its change with 25.8 ns of setup and
-  0.16 ns of hold to spare (run 07).
+  0.16 ns of hold to spare (run 11).
 * The SRAM clocks are not gated in scan and their enables are not blocked, so the SRAM
   contents are undefined after a scan test. The host reloads the kernel and resets the
   core before functional use, which also clears both frames.
@@ -150,7 +160,13 @@ via stacks, Metal1 rails, Metal4 stitches  1.5%
 
 Sign-off measures 0.37% on VDD and 0.33% on VSS at the feed points (run 11), well inside
 the block's 3%. The drop in the chip's TopMetal2, pads and package adds to the block's.
-The chip's own share must therefore fit in its total limit above the block's 3%.
+We allot the block 0.5% of each rail at the assumed feed points, the measured drop with
+some margin, which leaves the chip 2.5% for its own part if the whole path from the pads
+to the cells is held to 3%. A coarser TopMetal2 pitch than the one assumed above raises
+the block's share and needs a new drop run.
+
+The hand-off netlist has no supply ports. The chip joins ``VDD`` and ``VSS`` at the
+abstract's TopMetal1 pins, and the GDS carries their labels for LVS.
 
 Reserved Metal5 tracks
 ----------------------
@@ -161,7 +177,7 @@ readout buses, at y = 1.68 k um for k = 0 to 1,283, which is 1,284 tracks includ
 two on the block edges.
 
 * A bus wire on a reserved track is expected at the minimum width of 0.20 um.
-* No block shape lies on a reserved track, power straps, fill and pins included. Block
+* No block shape lies on a reserved track, power straps and pins included. Block
   signals on the neighbouring tracks keep 0.22 um to the bus wire and straps keep 0.24 um.
 * The LEF abstract leaves a strip of 0.62 um open in its Metal5 obstruction, centred on
   each reserved track, so the chip router keeps its spacing to the block.
@@ -174,6 +190,17 @@ Hand-off views
 checks below, and stops on the first that fails. Release 1.0 holds the views that run 11
 built from a clean checkout.
 
+The views come at three corners of the kit's libraries. The slow files carry no corner in
+their SDC names.
+
+=======  ====================  ===================  ===========  ===================
+corner   cell library          SRAM library         capacitance  used for
+=======  ====================  ===================  ===========  ===================
+slow     1.08 V, 125 C         1.08 V, 125 C        x 1.12       setup
+typical  1.20 V, 25 C          1.20 V, 25 C         x 1          power, typical view
+fast     1.32 V, -40 C         1.32 V, -55 C        x 0.88       hold
+=======  ====================  ===================  ===========  ===================
+
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
@@ -182,7 +209,7 @@ built from a clean checkout.
      - contents
      - checked
    * - ``cire.gds``
-     - routed block with the kit's cells and SRAM layouts merged
+     - routed block with the kit's cells and SRAM layouts merged, no metal fill
      - sign-off's DRC with the main rules and LVS; the extra rules' metal, via and
        latch-up decks with no marker, the front-end deck not finished (run 09)
    * - ``cire.lef``
@@ -208,8 +235,11 @@ built from a clean checkout.
      - read with the netlist and SPEF: no unconstrained endpoint, no unmatched pattern,
        port slacks as under the block's own constraints
 
-Not checked on the views: the abstract in another router than OpenROAD's, antenna areas
-against a chip-level antenna run, and the models with a chip's own derates.
+Not checked on the views: the abstract was only read back, and no router has placed it or
+routed to it; its antenna areas were not tried in a chip-level antenna run; the models
+were not timed with a chip's own derates. The GDS holds no metal fill and the kit's
+density rules were not run on the block. The chip fills the block's area with its own
+fill and must keep the reserved Metal5 tracks clear of it.
 
 The LEF abstract covers the whole outline on Metal1 to Metal4 and on TopMetal1, and opens
 each pin by the spacing that a wire of the pin's width needs. On Metal5 it is made of
@@ -239,6 +269,14 @@ pin and includes the block's own clock insertion:
 * a setup arc only at ``core_rst_n``, from the bound on its assertion;
 * no arc between ``clk_core`` and ``hclk``.
 
+The model writer cannot express an exception with ``-to`` and leaves out the four between
+the clocks (the 8 ns crossing bound and the two hold false paths, see Constraints). They
+cover only paths inside the block from one clock to the other, so no port arc depends on
+them. The asynchronous paths from ``core_rst_n`` and ``hresetn`` to the outputs that take
+their reset value without a clock edge (``evt_ready``, ``img_valid``, ``ahb_hreadyout``,
+``ahb_hresp``, ``irq``) have no arc, so the chip does not time them. The cell's area is
+the block's outline, 6,481,839 um2.
+
 The port budgets count from the block's registers, so the chip's tree must reach the
 ``clk_core`` pin earlier than its own registers by about the block's insertion. With a chip
 tree balanced to the pin instead, the event and image inputs would need about 1.7 ns of
@@ -257,32 +295,33 @@ input delay, the hold figure the hold slack negated. The clock to output figures
 period less the setup slack and the hold slack with no output delay. The model column is
 the corner's Liberty model alone in a top with the block's ports, and the block column
 is the hand-off netlist with the corner's SPEF. The check allows 10 ps between them. All
-figures are in ns, from run 07.
+figures are in ns, on the layout of run 07 (the typical columns were added later, on the
+same layout).
 
-==============  =========================  ==========  ==========  ==========  ==========
-port            figure                     slow model  slow block  fast model  fast block
-==============  =========================  ==========  ==========  ==========  ==========
-evt_data[0]     setup                          -1.232      -1.232      -0.575      -0.575
-evt_data[0]     hold                            1.713       1.714       0.783       0.783
-evt_data[95]    setup                          -1.315      -1.315      -0.595      -0.595
-evt_data[95]    hold                            1.794       1.794       0.799       0.799
-img_ready       setup                           0.492       0.492       0.109       0.109
-img_ready       hold                            1.654       1.654       0.813       0.813
-img_data[0]     clock to output, latest         3.627       3.626       1.632       1.632
-img_data[0]     clock to output, earliest       3.203       3.205       1.425       1.426
-img_data[63]    clock to output, latest         3.554       3.553       1.581       1.581
-img_data[63]    clock to output, earliest       3.141       3.144       1.382       1.383
-ahb_haddr[0]    setup                           1.669       1.663       0.645       0.641
-ahb_haddr[0]    hold                           -0.311      -0.311      -0.107      -0.107
-ahb_haddr[11]   setup                           1.723       1.720       0.664       0.661
-ahb_haddr[11]   hold                           -0.119      -0.119      -0.031      -0.031
-ahb_hrdata[0]   clock to output, latest         1.024       1.023       0.428       0.427
-ahb_hrdata[0]   clock to output, earliest       0.895       0.895       0.372       0.372
-ahb_hrdata[31]  clock to output, latest         1.050       1.049       0.436       0.436
-ahb_hrdata[31]  clock to output, earliest       0.916       0.916       0.378       0.378
-irq             clock to output, latest         0.999       0.998       0.420       0.420
-irq             clock to output, earliest       0.873       0.873       0.366       0.366
-==============  =========================  ==========  ==========  ==========  ==========
+==============  =========================  ==========  ==========  =============  =============  ==========  ==========
+port            figure                     slow model  slow block  typical model  typical block  fast model  fast block
+==============  =========================  ==========  ==========  =============  =============  ==========  ==========
+evt_data[0]     setup                          -1.232      -1.232         -0.811         -0.811      -0.575      -0.575
+evt_data[0]     hold                            1.713       1.714          1.125          1.126       0.783       0.783
+evt_data[95]    setup                          -1.315      -1.315         -0.853         -0.853      -0.595      -0.595
+evt_data[95]    hold                            1.794       1.794          1.165          1.165       0.799       0.799
+img_ready       setup                           0.492       0.492          0.251          0.251       0.109       0.109
+img_ready       hold                            1.654       1.654          1.124          1.124       0.813       0.813
+img_data[0]     clock to output, latest         3.627       3.626          2.355          2.355       1.632       1.632
+img_data[0]     clock to output, earliest       3.203       3.205          2.070          2.072       1.425       1.426
+img_data[63]    clock to output, latest         3.554       3.553          2.295          2.295       1.581       1.581
+img_data[63]    clock to output, earliest       3.141       3.144          2.019          2.021       1.382       1.383
+ahb_haddr[0]    setup                           1.669       1.663          1.021          1.016       0.645       0.641
+ahb_haddr[0]    hold                           -0.311      -0.311         -0.183         -0.183      -0.107      -0.107
+ahb_haddr[11]   setup                           1.723       1.720          1.060          1.057       0.664       0.661
+ahb_haddr[11]   hold                           -0.119      -0.119         -0.061         -0.061      -0.031      -0.031
+ahb_hrdata[0]   clock to output, latest         1.024       1.023          0.641          0.641       0.428       0.427
+ahb_hrdata[0]   clock to output, earliest       0.895       0.895          0.558          0.558       0.372       0.372
+ahb_hrdata[31]  clock to output, latest         1.050       1.049          0.656          0.656       0.436       0.436
+ahb_hrdata[31]  clock to output, earliest       0.916       0.916          0.570          0.570       0.378       0.378
+irq             clock to output, latest         0.999       0.998          0.626          0.626       0.420       0.420
+irq             clock to output, earliest       0.873       0.873          0.547          0.547       0.366       0.366
+==============  =========================  ==========  ==========  =============  =============  ==========  ==========
 
 No path from or to a port passes through an SRAM, so no figure in this table rests on
 the kit's SRAM views. The model's minimum period does, since it comes from every path
@@ -345,5 +384,6 @@ Parasitics
 The SPEF files are extracted from the routed DEF by OpenROAD's extractor with the kit's
 nominal rules, as sign-off extracts. The slow and fast files scale every capacitance by
 1.12 and 0.88 through their ``C_UNIT``, as sign-off does, and resistance is the same in all
-three. Coupling capacitance is folded to ground, so the files serve delay but not
-crosstalk analysis.
+three. Couplings of 0.1 fF and more are kept as coupling capacitance, and smaller ones
+are grounded. There is no separate coupling corner, so a crosstalk run on these files
+rests on the nominal rules scaled by the corner's factor.

@@ -113,13 +113,15 @@ Open:
 * Sign-off's equivalence check rests 2,259 of its 77,715 compare points (partial products
   of the convolution lanes) on 20,000 random cycles rather than a proof; the project's own
   equivalence job in CI proves the final netlist against the RTL.
-* Not checked on the hand-off views: the abstract in a router other than OpenROAD's, and
-  the antenna areas against a chip-level antenna run.
+* Not checked on the hand-off views: the abstract was only read back, and no router has
+  placed it or routed to it; its antenna areas were not tried in a chip-level antenna
+  run. The GDS holds no metal fill, and the kit's density rules were not run on the block
+  (sign-off's density check is off); the chip fills the block's area.
 
 ## Release 1.0
 
-Release 1.0 is the block of commit `12249eb`, tagged `v1.0` on the commit that records
-it. It rests on run 11 (one `make signoff` from a clean checkout: SIGNOFF PASS and every
+Release 1.0 is the block of commit `12249eb`. It is recorded in commit `5fedb91` and
+tagged `v1.0` on `1f3ee9a`, one change to the integration notes later. It rests on run 11 (one `make signoff` from a clean checkout: SIGNOFF PASS and every
 project check passed) and run 12 (`signoff run signoff/cire.toml --release` on the same
 build: SIGNOFF PASS, 30 checks). Records: `runs/11_signoff_of_record.rst`, `runs/12_release.rst`,
 `runs/09_extra_rules.rst`.
