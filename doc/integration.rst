@@ -210,8 +210,7 @@ fast     1.32 V, -40 C         1.32 V, -55 C        x 0.88       hold
      - checked
    * - ``cire.gds``
      - routed block with the kit's cells and SRAM layouts merged, no metal fill
-     - sign-off's DRC with the main rules and LVS; the extra rules' metal, via and
-       latch-up decks with no marker, the front-end deck not finished (run 09)
+     - sign-off's DRC with the main and the extra rules, no marker (run 13), and LVS
    * - ``cire.lef``
      - abstract: outline, site, pins, merged obstructions on Metal1 to Metal4 and
        TopMetal1, Metal5 strips between the reserved tracks (about 200 KB)

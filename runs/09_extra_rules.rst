@@ -60,3 +60,6 @@ finished, so no whole sign-off with the extra rules exists. The block uses only 
 standard cells and SRAMs and draws no device layer of its own, so deck 0 checks the
 kit's own layouts and their abutment. The run needs about two hours of one core for deck 0
 on a machine that runs nothing else of this size.
+
+The whole sign-off with the extra rules was completed later, alone on the machine but for
+jobs that would be ended first, and passed with no marker in any deck (run 13).

@@ -15,10 +15,9 @@ deconvolution slice, and the `clk_core` trunk and spines from the southwest corn
 
 **Signed off.** One `make signoff` from a clean checkout of commit `12249eb` (run 11)
 gives SIGNOFF PASS at `cire` with the locked limits and the outline goal, every project
-script passes, and the compliance report reads zero for all three rules. The kit's extra
-DRC rules are not closed: five of their six decks (every metal, via and latch-up rule)
-passed with no marker on this layout, but the deck of front-end, device, seal and fill
-rules did not finish (run 09). Release 1.0 is below.
+script passes, and the compliance report reads zero for all three rules. A whole
+sign-off of the same layout with the kit's extra DRC rules also gives SIGNOFF PASS, with
+no marker in any of the 862 rules (run 13). Releases are below.
 
 ## Targets
 
@@ -42,7 +41,7 @@ to 12 have the same layout, DEF for DEF.
 | throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | 11, bench `+test=workload` |
 | Richardson-Lucy pass at K = 15 | about 116,000 cycles at 8 lanes | 115,472 cycles (`FIGURE pass_cycles`) | 11, bench `+test=k15` |
 | size | about 105,000 instances (estimate) | 128,848 cells synthesized, 154,081 placed (buffers, scan and repair included) | 01, 11 |
-| DRC, LVS | clean, no waiver | 0 markers with the main rules, LVS clean; extra rules: 0 markers in five of six decks, the sixth not finished | 11, sign-off `drc`, `lvs`; 09 |
+| DRC, LVS | clean, no waiver | 0 markers in 862 rules, main and extra, LVS clean | 13, sign-off `drc`, `lvs` (main rules and LVS also 11) |
 | power on the workload | (no target) | 219.7 mW, of which clock 66.7 mW and SRAMs 37.1 mW | 11, sign-off `power` |
 
 The size row is over the estimate because the angle and row tables are flip-flops with a
@@ -74,6 +73,8 @@ Closed:
 * A whole sign-off run from a clean checkout: SIGNOFF PASS with the drop fed at the
   assumed TopMetal2 crossings (run 11); before run 11 the drop check fed the whole
   straps, because the feed point file was not included in the configuration.
+* The kit's extra DRC rules: a whole sign-off with them switched on gives SIGNOFF PASS,
+  with no marker in any deck (run 13, about 2.7 hours, most of it in the front-end deck).
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
   CI.
 * The project's own checks (floorplan, flow gate, clock, scan enable timing, utilization,
@@ -86,9 +87,6 @@ Closed:
 
 Open:
 
-* The kit's extra DRC rules: the deck of front-end, device, seal ring and fill rules did
-  not finish in two tries, each ended by the machine running out of memory beside
-  another run (run 09). Every other extra rule passed with no marker.
 * LANES = 4 is not available: the accumulation control and the sequencer are written for
   eight lanes. LANES = 4 (about 88,000 cells, estimated) would come nearer the
   requirements' 105,000 instances.
