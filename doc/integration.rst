@@ -187,8 +187,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed database of the ECO stage, with the
-checks below, and stops on the first that fails. Release 1.0 holds the views that run 11
-built from a clean checkout.
+checks below, and stops on the first that fails. Release 1.1 holds the views that
+``make handoff`` built in a clean checkout of its commit (run 14).
 
 The views come at three corners of the kit's libraries. The slow files carry no corner in
 their SDC names.

@@ -21,8 +21,9 @@ no marker in any of the 862 rules (run 13). Releases are below.
 
 ## Targets
 
-Figures are from run 11 (commit `12249eb`) unless the run column says otherwise; runs 07
-to 12 have the same layout, DEF for DEF.
+Figures are from run 11 (commit `12249eb`) unless the run column says otherwise; the
+release run 14 (commit `d81dbe8`) repeats every sign-off figure of run 11, and runs 07 to
+14 have the same layout, DEF for DEF.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -116,26 +117,41 @@ Open:
   run. The GDS holds no metal fill, and the kit's density rules were not run on the block
   (sign-off's density check is off); the chip fills the block's area.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the block of commit `12249eb`. It is recorded in commit `5fedb91` and
-tagged `v1.0` on `1f3ee9a`, one change to the integration notes later. It rests on run 11 (one `make signoff` from a clean checkout: SIGNOFF PASS and every
-project check passed) and run 12 (`signoff run signoff/cire.toml --release` on the same
-build: SIGNOFF PASS, 30 checks). Records: `runs/11_signoff_of_record.rst`, `runs/12_release.rst`,
-`runs/09_extra_rules.rst`.
+### Release 1.1
+
+Release 1.1 is the block of commit `d81dbe8`, with the same layout as release 1.0 (DEF
+identical; the GDS differs only in the dates of its library and structure headers). It
+rests on run 13 (the whole sign-off with the kit's extra DRC rules: SIGNOFF PASS, no
+marker in 862 rules) and run 14 (`signoff run signoff/cire.toml --release` in a clean
+checkout of `d81dbe8`: SIGNOFF PASS, 30 checks), and on `make handoff` and every project
+check passing in that checkout. It is tagged `v1.1` on the commit that records it.
+Records: `runs/13_extra_rules.rst`, `runs/14_release.rst`.
 
 | view | file | checked on it |
 |---|---|---|
-| routed GDS | `cire.gds` | sign-off's DRC (main rules) and LVS |
-| LEF abstract | `cire.lef` | reserved tracks open, height in whole reserved pitches, read back with the kit's LEF |
+| routed GDS | `cire.gds` | sign-off's DRC with the main and extra rules, and LVS |
+| LEF abstract | `cire.lef` | reserved tracks open, height in whole reserved pitches, clock pins marked, read back with the kit's LEF |
 | scan netlist and chain order | `cire.v`, `cire_scan_chains.tsv` | chains traced in the netlist, scan shift simulation through all 16 chains |
-| constraints | `cire_func.sdc`, `cire_shift.sdc`, `cire_capture.sdc` and `_fast` versions | read with the netlist and SPEF: no unconstrained endpoint or unmatched pattern |
-| timing models | `cire_slow.lib`, `cire_typical.lib`, `cire_fast.lib` | every port's arcs, no arc between the clocks, held against the routed block within 6 ps |
+| constraints | `cire_func.sdc`, `cire_shift.sdc`, `cire_capture.sdc`, and `_fast` and `_typical` versions | read with the netlist and SPEF: no unconstrained endpoint or unmatched pattern, port slacks as under the block's own constraints |
+| timing models | `cire_slow.lib`, `cire_typical.lib`, `cire_fast.lib` | every port's arcs, no arc between the clocks, held against the routed block within 6 ps at all three corners |
 | parasitics | `cire_slow.spef`, `cire_typical.spef`, `cire_fast.spef` | extracted as sign-off extracts |
 
-`make handoff` writes them to `build/handoff/`; Integration notes, section Hand-off views,
-says how each is built and used. Open at the release: the extra DRC rules' front-end deck
-(run 09) and the items under Open above.
+Changes from 1.0: the extra DRC rules are closed; the abstract marks `clk_core` and `hclk`
+as clock pins; each timing model's area is the outline; the constraints come at the
+typical corner too, and the typical model is held against the routed block; the
+integration notes were corrected against the views. `make handoff` writes the views to
+`build/handoff/`; Integration notes, section Hand-off views, says how each is built and
+used. Open at the release: the items under Open above.
+
+### Release 1.0
+
+Release 1.0 is the block of commit `12249eb`. It is recorded in commit `5fedb91` and
+tagged `v1.0` on `1f3ee9a`, one change to the integration notes later. It rests on run 11
+(one `make signoff` from a clean checkout: SIGNOFF PASS and every project check passed)
+and run 12 (`signoff run signoff/cire.toml --release` on the same build: SIGNOFF PASS, 30
+checks). Its extra DRC rules' front-end deck was open at the time (run 09).
 
 ## Building and testing
 
