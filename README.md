@@ -75,7 +75,8 @@ Closed:
   assumed TopMetal2 crossings (run 11); before run 11 the drop check fed the whole
   straps, because the feed point file was not included in the configuration.
 * The kit's extra DRC rules: a whole sign-off with them switched on gives SIGNOFF PASS,
-  with no marker in any deck (run 13, about 2.7 hours, most of it in the front-end deck).
+  with no marker in any deck (run 13; its DRC check took 2.7 hours, most of it in the
+  front-end deck).
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
   CI.
 * The project's own checks (floorplan, flow gate, clock, scan enable timing, utilization,
@@ -83,8 +84,8 @@ Closed:
   16 chains, hand-off view checks) pass, and each was seen to fail on a bad input
   (`runs/checks_seen_failing.rst`).
 * Hand-off views (`make handoff`): GDS, LEF abstract, scan netlist and chain order,
-  Liberty and SPEF per corner, SDC per mode; see Integration notes, section Hand-off
-  views.
+  Liberty and SPEF per corner, SDC per mode and corner; see Integration notes, section
+  Hand-off views.
 
 Open:
 
@@ -116,6 +117,10 @@ Open:
   placed it or routed to it; its antenna areas were not tried in a chip-level antenna
   run. The GDS holds no metal fill, and the kit's density rules were not run on the block
   (sign-off's density check is off); the chip fills the block's area.
+* The timing models have no arc for the asynchronous reset paths to the outputs that
+  reset without a clock edge, so the chip does not time them.
+* The unread input `ahb_htrans[0]` has its pin at the northwest corner, about 2.1 mm from
+  the other AHB-Lite pins, where the pin placer put it.
 
 ## Releases
 
