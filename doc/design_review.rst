@@ -5,7 +5,10 @@ Rows R1 to R13 are the findings of the review of the plan, each with its failing
 Rows S1 to S4 are cases from a second reading of the clock bridge, the resets and the
 CLOSE sequence. Rows CT1 to CT8 come from a review of the clock tree as built (Specification,
 section Clock tree) against the requirements, on the routed layout of run 07; run 08
-records the measurements. Rows GC1 to GC8 come from a review of the clock gates of
+records the measurements. Rows ER1 to ER20 come from a review of the error
+interrupt of release 2.1 (Interface, section IRQ bits, and the crossing in the
+Specification) and of the plan to make it with spare cells, read against the
+requirements before the RTL was written. Rows GC1 to GC8 come from a review of the clock gates of
 release 2.0 (Specification, section Clock gates) against the requirements, made before
 the gated RTL was laid out, on a clock-tree-stage database of it. Every fix is in the
 specification, and no requirement was eased. The last
@@ -272,3 +275,103 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - The counts are taken from the synthesized netlist, and the Clock tree part is
        measured again on the layout of release 2.0.
      - ``make power-breakdown`` on the release sign-off
+   * - ER1
+     - An error bit sets in the same ``hclk`` cycle as an IRQ write.
+     - none
+     - None needed. ERROR_ENABLE and the error view are separate registers that meet only in the gates ahead of ``irq`` and read bit 3.
+     - ``make bench-irq`` run ``write_race``: IRQ writes with an error bit setting around them, bit 3 and ``irq`` checked in every cycle
+   * - ER2
+     - A STATUS W1C while ERROR_ENABLE is written. On one AHB-Lite slave the two cannot overlap, so the cases are the two orders.
+     - minor
+     - Interface, Where requests meet, gives the outcome of each order.
+     - ``make bench-irq`` runs ``clear_status`` and ``clear_enable``
+   * - ER3
+     - A core reset while ERROR is high. A read whose address phase ends on the third ``hclk`` edge after the assertion can still return 1, so "0 from the third edge" was one edge early.
+     - minor
+     - Interface, IRQ bits and Resets: reads return 0 from the fourth edge, and ``irq`` falls by then.
+     - ``make bench-irq`` run ``resets``
+   * - ER4
+     - ``hresetn`` alone while ERROR is high, and the first accesses after its release.
+     - none
+     - None needed. The synchronizer is valid on the second edge after release, before the earliest write of ERROR_ENABLE applies on the third.
+     - ``make bench-irq`` run ``resets``
+   * - ER5
+     - A glitch of the OR of five sticky flops that change on one ``clk_core`` edge.
+     - none
+     - None needed. The OR is registered in ``clk_core`` (``error_flag``) and that path is timed, so no glitch reaches the synchronizer.
+     - sign-off ``slack`` on the release 2.1 layout; ``make bench-irq`` run ``sources`` clears one bit as another sets
+   * - ER6
+     - A long, weakly driven crossing wire from ``error_flag`` to the synchronizer can take a crosstalk bump at an ``hclk`` edge, which the synchronizer would pass on as a one-cycle ERROR. Sign-off has no noise analysis.
+     - moderate
+     - ``error_flag`` stands beside the synchronizer, so the crossing wire is short. The long run is the OR's output to ``error_flag``, a timed ``clk_core`` path.
+     - the metal change's record: crossing net length; sign-off ``slack`` and ``electrical``
+   * - ER7
+     - The synchronizer's two flops stand side by side; on two leaves their skew would be unknown, and no leaf near the cluster had room for both.
+     - minor
+     - The change script puts both on one leaf with room for two, and joins them to the same reset branch.
+     - sign-off ``slack`` (hold at the fast corner) and the metal change's record
+   * - ER8
+     - The five new flops are outside the scan chains. In ``capture`` they are unknown inputs to ``irq`` and ``ahb_hrdata[3:2]``, and the new logic cannot be tested by scan.
+     - moderate
+     - Kept outside the chains, as the release asks. The Specification (Clocks, modes and resets) counts the flops and faults, and the Integration notes (Test) ask the tester to mask those captures.
+     - ``make handoff`` scan shift simulation through all 16 chains, unchanged lengths
+   * - ER9
+     - A read right behind an IRQ write, and the read decode taken from the inputs of one existing gate.
+     - none
+     - None needed in the plan. The decode is proved by equivalence.
+     - ``make bench-irq`` run ``enable``; sign-off ``equiv`` and ``rtl``
+   * - ER10
+     - The latency bounds depend on the crossing's 8 ns bound and the clock insertion.
+     - none
+     - The derivation is given in Interface, IRQ bits.
+     - ``make bench-irq`` runs ``latency`` and ``sources``; sign-off ``slack`` for the bound
+   * - ER11
+     - ERROR falls by the end of a clearing STATUS write only because two crossings leave together and the acknowledge passes more flops.
+     - none
+     - None needed. The Specification states the reconvergence and its reason.
+     - ``make bench-irq`` run ``clear_status``
+   * - ER12
+     - An error bit set and cleared within one or two ``clk_core`` cycles can be missed, or seen for one ``hclk`` cycle.
+     - minor
+     - Interface, IRQ bits: the bounds hold for a level of at least three ``clk_core`` cycles.
+     - read from the RTL; no run
+   * - ER13
+     - The synchronizer was planned inline rather than in the project's synchronizer cell.
+     - minor
+     - The RTL uses ``cire_sync`` (``u_ahb.u_error_sync``).
+     - sign-off ``crossings``
+   * - ER14
+     - Equivalence of the changed netlist: the new registers are spare instances with spare names.
+     - moderate
+     - The new registers' output nets carry the RTL names; equivalence matches registers by function.
+     - sign-off ``equiv`` and ``rtl`` on the release 2.1 netlist; the project's equivalence job
+   * - ER15
+     - Whole clock leaves, reset branches and scan links are routed again, with ``clk_core`` insertion 0.174 ns under its limit.
+     - minor
+     - None in the design. Measured on the changed layout.
+     - ``make check-clock``, sign-off ``slack`` in every mode and corner
+   * - ER16
+     - Counts and statements in the documents are stale: chain 15 holds every ``hclk`` flop, the ``hclk`` register count, the 88 unclocked spare flops.
+     - minor
+     - Updated in the Specification, the Integration notes and the constraints.
+     - reading at the release
+   * - ER17
+     - The firmware's probe write can clear a pending result or raise ``irq`` at once.
+     - minor
+     - Interface, IRQ bits gives the probe: bit 0 at 0, ENABLE kept, with the interrupt masked.
+     - ``make bench-irq`` run ``enable``
+   * - ER18
+     - The bit name ERROR is also the name of the AHB-Lite response.
+     - minor
+     - Kept, since the register map names it so; the text says "ERROR bit" or "ERROR response" where both could be meant.
+     - none (document)
+   * - ER19
+     - ``irq`` glitches and the synchronizer's resolution time.
+     - none
+     - None needed. ``irq`` stays a register output, and the first stage drives only the second.
+     - sign-off ``slack`` (the path between the two stages)
+   * - ER20
+     - With ERROR_ENABLE at 0 the block must behave as release 2.0, cycle for cycle.
+     - none
+     - None needed. With the enable at 0 the new terms are 0 at ``irq`` and at read bits 2 and 3.
+     - ``make bench-lockstep`` against release 2.0; the locked bench on the RTL and the final netlist

@@ -89,7 +89,8 @@ the enable or D input of an edge register.
      - out
      - 1
      - hclk
-     - interrupt, high while a result is pending and enabled
+     - interrupt, high while a result is pending and enabled, or while an error is
+       flagged and error interrupts are enabled (IRQ bits)
    * - ``scan_mode``
      - in
      - 1
@@ -171,7 +172,7 @@ AHB-Lite slave
 The slave takes 32-bit word accesses. Each core-side access crosses to ``clk_core`` and
 back, so it ends after several wait states (``ahb_hreadyout`` low in its data phase). The
 IRQ register lives in ``hclk`` and answers with no wait state, except that a read
-right after a write to it takes one, while the written value lands. An ERROR response takes
+right after a write to it takes one, while the written value lands (bits 0 to 2 alike). An ERROR response takes
 two cycles, as the protocol asks. IDLE and BUSY transfers get an OKAY response with no
 wait state.
 
@@ -221,9 +222,10 @@ ignored.
      - ``[3:0]`` kernel size ``K`` (1 to 15), ``[15:8]`` iteration count (1 to 255)
    * - ``0x010``
      - IRQ
-     - RW, W1C
+     - RW, W1C, RO
      - 0
-     - ``[0]`` result pending (write 1 to clear), ``[1]`` interrupt enable; lives in ``hclk``
+     - ``[0]`` result pending (write 1 to clear), ``[1]`` interrupt enable, ``[2]``
+       error interrupt enable, ``[3]`` error (read only); lives in ``hclk``; see IRQ bits
    * - ``0x014``
      - FRAME_NUMBER
      - RO
@@ -323,6 +325,78 @@ kept through a core reset.
 
 Bits 8 to 12 clear when written with 1. The live bits 0 to 2 ignore writes.
 
+.. list-table:: IRQ bits
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - description
+   * - 0
+     - PENDING
+     - RW1C
+     - set when a result's last beat is taken; write 1 to clear
+   * - 1
+     - ENABLE
+     - RW
+     - result interrupt enable
+   * - 2
+     - ERROR_ENABLE
+     - RW
+     - error interrupt enable
+   * - 3
+     - ERROR
+     - RO
+     - 1 while ERROR_ENABLE is 1 and the ``hclk`` view of STATUS bits 8 to 12 has a bit set
+
+``irq`` is high while PENDING and ENABLE are both 1, or while ERROR is 1. It is driven
+from a register that takes its value on each ``hclk`` edge from the IRQ bits as they
+stood before that edge, so it follows them one ``hclk`` cycle later. A write to the IRQ
+register changes bits 0 to 2 together, one ``hclk`` cycle after its data phase. ERROR
+ignores writes. With ERROR_ENABLE at 0, bits 2 and 3 read 0 and ``irq`` and every other
+port and register behave as in release 2.0. Release 2.0 has no bits 2 and 3 and reads
+them as 0, so the firmware finds the error interrupt by writing ``(ENABLE << 1) | 4``, with
+bit 0 at 0 so that a pending result stays pending, and reading bit 2 back. On release
+2.1 this write enables error interrupts at once, so it is made with the interrupt masked
+or after STATUS bits 8 to 12 are cleared, and bit 2 is written back to 0 if error
+interrupts are not wanted.
+
+**The view of the error bits.** STATUS bits 8 to 12 live in ``clk_core``. Their OR is
+registered on ``clk_core`` one cycle after they change and passes a two-flop
+synchronizer into ``hclk``; that view is what ERROR reads. Counted in ``hclk`` rising
+edges after the ``clk_core`` edge on which the first of the bits sets, or the last of
+them clears:
+
+* the view changes on the second or the third edge, never before the second and never
+  after the third;
+* an IRQ read whose address phase ends on edge 2 or earlier returns the old ERROR, on
+  edge 4 or later the new one, and on edge 3 either;
+* ``irq`` follows on the third or the fourth edge.
+
+These bounds hold for a level that lasts at least three ``clk_core`` cycles. A bit that is
+set and cleared again within a shorter time may never show in ERROR, or may show for a
+single ``hclk`` cycle. They rest on the crossing's bound of one ``clk_core`` period: the new
+level reaches the first synchronizer stage within 8 ns of the register's clock edge, so
+the second ``hclk`` edge after the ``clk_core`` edge that changed the bits, at least 20 ns
+later, always takes it.
+
+A refused CLOSE or kernel access sets its STATUS bit in ``clk_core`` on the edge that
+also registers the access's response. The error level and the acknowledge both leave on
+the next edge, and the acknowledge passes four ``hclk`` flops where the level passes two.
+With ERROR_ENABLE at 1, ERROR therefore reads 1 by the time that access ends. Likewise,
+when a STATUS write clears the last set bit, ERROR reads 0 and ``irq`` has fallen for it
+by the time the write ends, unless a bit has set again meanwhile. A write of 0 to ERROR_ENABLE has ERROR read 0 from
+the next read on and ``irq`` fall for it two ``hclk`` edges after the data phase, as a
+write of 0 to ENABLE does for a pending result. A result and an error may be pending
+together: ``irq`` stays high until both are cleared, in either order.
+
+While the core is in reset, STATUS and its registered OR are cleared at once. The view
+falls on the second or third ``hclk`` edge after the assertion, so an IRQ read whose
+address phase ends on the fourth edge or later returns ERROR at 0 until an error bit sets
+after the release, and ``irq`` falls for it by the fourth edge. ``hresetn`` clears ERROR_ENABLE and the synchronizer, so ERROR reads
+0 after it; the view is valid again on the second ``hclk`` edge after the release,
+before the first write can set ERROR_ENABLE.
+
 Sequence
 --------
 
@@ -380,6 +454,14 @@ Where requests meet
      - the new result wins and the pending bit stays set
    * - STATUS W1C and a flag setting in the same cycle
      - the flag wins and stays set
+   * - an IRQ write and an error bit setting in the same ``hclk`` cycle
+     - independent: the write sets or clears ERROR_ENABLE, and ERROR follows the view
+       of the error bits as given under IRQ bits
+   * - a STATUS W1C of the last error bit, then ERROR_ENABLE written to 1
+     - ERROR stays 0 and ``irq`` stays low, since the view has fallen by the time the
+       W1C ends, unless a bit sets again
+   * - ERROR_ENABLE written to 1 with an error bit set, then a STATUS W1C of it
+     - ``irq`` is high until the W1C and has fallen for the error by the time it ends
 
 Resets
 ------
@@ -413,9 +495,12 @@ and ``irq`` 0 in ``hresetn``.
        release may end with ERROR or complete; if it completes, it has its full effect.
        A kernel write that ends with ERROR this way may still have been written, since the
        kernel RAM keeps its contents through the reset.
-       The IRQ register keeps its value and no interrupt is raised.
+       The IRQ register keeps its value and no result interrupt is raised. STATUS is
+       cleared, so IRQ reads return ERROR at 0 from the fourth ``hclk`` edge after the
+       assertion, and ``irq`` falls for the error by then.
    * - ``hresetn`` alone
-     - The AHB-Lite slave and the IRQ register are cleared, and ``irq`` falls. The core
+     - The AHB-Lite slave and the IRQ register (ERROR_ENABLE and the view of the error
+       bits too) are cleared, and ``irq`` falls. STATUS keeps its bits. The core
        keeps counting and deconvolving. A write that was crossing when ``hresetn`` fell
        has its full effect or none. A result whose last beat is taken while the core sees
        ``hclk`` in reset raises no interrupt. The first access after release is served

@@ -166,10 +166,25 @@ mode         ``scan_mode``, ``scan_en``  clock periods
 ===========  ==========================  ==============================
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Scan is full, in
-sixteen chains. Chain 15 holds every ``hclk`` flop and chains 0 to 14 the ``clk_core``
-flops, so no chain crosses a domain. Clock gates sit on every lane, every bank
+sixteen chains, but for the five flops that release 2.1 added with spare cells, given
+below.
+Chain 15 holds every ``hclk`` flop and chains 0 to 14 the ``clk_core`` flops, so no
+chain crosses a domain. Clock gates sit on every lane, every bank
 interface, every table word, the divider and the post unit's pipelines, and ``scan_en``
 on their test enable opens them during shift.
+
+Release 2.1 added five flops in the metal layers, from spare scan flops whose scan
+inputs stay tied low, so they lie outside the chains: ``u_regs.error_flag`` on
+``clk_core`` and ``u_ahb.u_error_sync`` (two stages), ``u_ahb.irq_wdata[2]`` and
+``u_ahb.error_enable`` on ``hclk``. In ``shift`` and ``capture`` they clock on their trees
+and take their functional inputs, and the chains do not pass through them. Their state
+after a shift depends on the shift history, so in ``capture`` they are unknown inputs to
+``u_ahb.irq`` and ``u_ahb.ahb_hrdata[3:2]``, whose captured values the tester must mask
+unless both resets were applied after the last shift. The 23 spare cells of the change
+have 81 signal pins, so 162 stuck-at faults. None of them can be reached by a scan test
+of the chains, since every one of the cells either feeds only the five flops or meets
+their outputs in the gate that it drives. A sequential pattern that sets the flops
+through the bus could reach some of them; no ATPG was run to count those.
 
 Clock gates
 ~~~~~~~~~~~
@@ -261,7 +276,15 @@ synthesized netlist).
 
 Each access crosses the bridge as a held request with a toggle, and the core answers
 with a toggle and read data. The completion of a result crosses to the IRQ register as a
-third toggle. Nothing else crosses.
+third toggle. Since release 2.1 the error bits of STATUS cross too, as one level: their
+OR is registered on ``clk_core`` (``u_regs.error_flag``) and passes a two-flop
+synchronizer on ``hclk`` (``u_ahb.u_error_sync``). No logic lies
+between the OR's register and the synchronizer, so a glitch of the OR, when several
+error bits change on one edge, never reaches ``hclk``. The level is read only as a level (Interface,
+section IRQ bits), so a change that the first stage misses by metastability is taken
+one ``hclk`` edge later. The error level and the access acknowledge leave ``clk_core`` on
+the same edge and meet again in ``hclk``, where the acknowledge passes four flops and the
+level two, so the level is always seen first. Nothing else crosses.
 
 * Each domain has its own reset synchronizer, with asynchronous assertion and release on
   the second edge, bypassed in scan mode.
@@ -276,6 +299,10 @@ third toggle. Nothing else crosses.
   never changes while it is captured.
 * On the ``hclk`` side the synchronized core reset wins over an acknowledge in the same
   cycle.
+* The error level is cleared by the core reset at the source and by ``hresetn`` in the
+  synchronizer and ERROR_ENABLE. It needs no view of the other domain's reset: a core
+  reset clears it at its source, and after ``hresetn`` ERROR_ENABLE is 0 until a write
+  that comes after the synchronizer has caught up.
 
 The minimum reset length in Interface, section Resets, comes from the slower clock. An
 asynchronous assertion must pass a two-flop synchronizer and be held at its output for
