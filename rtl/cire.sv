@@ -75,6 +75,7 @@ module cire #(
   logic        crsp;
   logic [31:0] crsp_rdata;
   logic        crsp_error;
+  logic        error_flag;
 
   logic        tbl_we;
   logic [1:0]  tbl_sel;
@@ -133,7 +134,8 @@ module cire #(
     .rsp_error     (rsp_error),
     .core_up       (core_up),
     .core_down     (core_down),
-    .result_done   (result_seen)
+    .result_done   (result_seen),
+    .error_flag    (error_flag)
   );
 
   // CLOCK BRIDGE
@@ -175,6 +177,7 @@ module cire #(
     .crsp             (crsp),
     .crsp_rdata       (crsp_rdata),
     .crsp_error       (crsp_error),
+    .error_flag       (error_flag),
     .tbl_we           (tbl_we),
     .tbl_sel          (tbl_sel),
     .tbl_index        (tbl_index),

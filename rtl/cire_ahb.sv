@@ -26,7 +26,8 @@ module cire_ahb (
   input  logic        rsp_error,
   input  logic        core_up,       // core seen out of reset
   input  logic        core_down,     // core seen in reset
-  input  logic        result_done
+  input  logic        result_done,
+  input  logic        error_flag     // STATUS error bits from clk_core
 );
 
   typedef enum logic [2:0] {
@@ -47,9 +48,13 @@ module cire_ahb (
   logic        irq_enable;
   logic        irq_write_phase;   // data phase of an IRQ write
   logic        irq_apply;
-  logic [1:0]  irq_wdata;
+  logic [2:0]  irq_wdata;
   logic        pending_next;
   logic        enable_next;
+  logic        error_enable;
+  logic        error_enable_next;
+  logic        error_seen;
+  logic        error_bit;
 
   // ADDRESS PHASE DECODE
   logic take;
@@ -66,24 +71,37 @@ module cire_ahb (
   assign pending_next = result_done | (irq_pending & ~(irq_apply & irq_wdata[0]));
   assign enable_next  = irq_apply ? irq_wdata[1] : irq_enable;
 
+  // ERROR VIEW
+  cire_sync u_error_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (error_flag),
+    .q     (error_seen)
+  );
+
+  assign error_enable_next = irq_apply ? irq_wdata[2] : error_enable;
+  assign error_bit         = error_enable_next & error_seen;
+
   // Write data arrives in the data phase and is applied one cycle later, so it lands in a register first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_write_phase <= 1'b0;
       irq_apply       <= 1'b0;
-      irq_wdata       <= 2'd0;
+      irq_wdata       <= 3'd0;
       irq_pending     <= 1'b0;
       irq_enable      <= 1'b0;
+      error_enable    <= 1'b0;
       irq             <= 1'b0;
     end else begin
       irq_write_phase <= open_cycle & take & ~bad_format & irq_hit & ahb_hwrite;
       irq_apply       <= irq_write_phase;
       if (irq_write_phase) begin
-        irq_wdata <= ahb_hwdata[1:0];
+        irq_wdata <= ahb_hwdata[2:0];
       end
-      irq_pending <= pending_next;
-      irq_enable  <= enable_next;
-      irq         <= irq_pending & irq_enable;
+      irq_pending  <= pending_next;
+      irq_enable   <= enable_next;
+      error_enable <= error_enable_next;
+      irq          <= (irq_pending & irq_enable) | (error_enable & error_seen);
     end
   end
 
@@ -143,7 +161,7 @@ module cire_ahb (
         S_IRQ_WAIT: begin
           state         <= S_READY;
           ahb_hreadyout <= 1'b1;
-          ahb_hrdata    <= {30'd0, enable_next, pending_next};
+          ahb_hrdata    <= {28'd0, error_bit, error_enable_next, enable_next, pending_next};
         end
 
         default: begin
@@ -168,7 +186,7 @@ module cire_ahb (
           end else begin
             state         <= S_READY;
             ahb_hreadyout <= 1'b1;
-            ahb_hrdata    <= {30'd0, enable_next, pending_next};
+            ahb_hrdata    <= {28'd0, error_bit, error_enable_next, enable_next, pending_next};
           end
         end
       endcase

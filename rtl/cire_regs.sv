@@ -13,6 +13,7 @@ module cire_regs #(
   output logic        crsp,
   output logic [31:0] crsp_rdata,
   output logic        crsp_error,
+  output logic        error_flag,        // any of STATUS bits 12:8, registered for the crossing
 
   // TABLES
   output logic        tbl_we,
@@ -233,6 +234,15 @@ module cire_regs #(
       sticky <= '0;
     end else begin
       sticky <= sticky_set | (sticky & ~sticky_clear);
+    end
+  end
+
+  // The OR is registered so that no glitch of it reaches the hclk synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_flag <= 1'b0;
+    end else begin
+      error_flag <= |sticky;
     end
   end
 
