@@ -49,14 +49,14 @@ bench-tables:
 	grep -E '^(PASS|FAIL|TABLES|[0-9]+ (sequences|table))' $(TABLE_BENCH)/tables.log | tail -40; \
 	test $$status -eq 0 && tail -1 $(TABLE_BENCH)/tables.log | grep -qx 'TABLES PASS'
 
-# LOCKSTEP OF RELEASE 1.1 AND THE CURRENT RTL
+# LOCKSTEP OF RELEASE 2.0 AND THE CURRENT RTL
 # The bench's +seed reaches only its main process in this simulator, so the simulator's own seed
 # is set to the same number to give each run its own stimulus.
 # Both designs run every sign-off bench run with the same seeds, with a trace of every output
-# port bound into cire, and the traces must be equal. The release 1.1 RTL comes from its commit,
+# port bound into cire, and the traces must be equal. The release 2.0 RTL comes from its commit,
 # so a clone without that commit fails here.
 LOCKSTEP_BENCH   ?= build/bench-lockstep
-LOCKSTEP_RELEASE ?= d81dbe8
+LOCKSTEP_RELEASE ?= ef2e364
 LOCKSTEP_RTL     ?= rtl
 
 .PHONY: bench-lockstep
@@ -86,7 +86,7 @@ bench-lockstep:
 	  else \
 	    line=$$(cmp $(LOCKSTEP_BENCH)/$$name.release.trace $(LOCKSTEP_BENCH)/$$name.current.trace | sed 's/.* line //'); \
 	    echo "FAIL $$name: ports differ from trace line $$line"; failed=1; \
-	    echo "  release 1.1: $$(sed -n "$${line}p" $(LOCKSTEP_BENCH)/$$name.release.trace)"; \
+	    echo "  release 2.0: $$(sed -n "$${line}p" $(LOCKSTEP_BENCH)/$$name.release.trace)"; \
 	    echo "  current:     $$(sed -n "$${line}p" $(LOCKSTEP_BENCH)/$$name.current.trace)"; \
 	  fi; \
 	done < $(LOCKSTEP_BENCH)/runs.txt; \
