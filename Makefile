@@ -94,17 +94,74 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+# RELEASE 2.0 BASE
+# Release 2.1 changes release 2.0 in the metal and via layers only. The base layout is
+# rebuilt from release 2.0's commit at four threads, and its routed DEF must be the one that
+# run 18 signed off: its release report recorded this sha256 for build/final/cire.def.
+BASE_COMMIT     := ef2e364
+BASE_DEF_SHA256 := e9b708d2298db3e457e4133a32052a88e095db61acf7805b5c8378c731a3196a
+BASE            := $(BUILD)/base
+
+base: $(BASE)/cire.def
+
+$(BASE)/cire.def:
+	rm -rf $(BASE) && mkdir -p $(BASE)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/source
+	$(MAKE) -C $(BASE)/source BUILD=$(abspath $(BASE))/build THREADS=4 layout > $(BASE)/build.log 2>&1 || \
+	  { tail -20 $(BASE)/build.log; exit 1; }
+	cp $(BASE)/build/layout/eco.def $@.new
+	echo '$(BASE_DEF_SHA256)  $@.new' | sha256sum --check --quiet || \
+	  { echo "base: the rebuilt DEF differs from release 2.0's"; exit 1; }
+	mv $@.new $@
+
+# METAL-ONLY CHANGE
+# The change routes only the nets that it rewires, with every other net held, and splices
+# them into the base DEF. The database of the result serves the project checks and the
+# hand-off views, with the base layout's rules and scan chains, which the change keeps.
+METAL := $(BUILD)/metal
+FINAL_DB := $(METAL)/cire.odb
+
+metal: $(FINAL_DB)
+
+$(METAL)/inputs.sha256: $(BASE)/cire.def flow/metal_change.tcl flow/metal_database.tcl flow/settings.tcl \
+    scripts/splice_def.py FORCE
+	$(call stamp,$(METAL_ROUTE_OPTIONS) $(LAYOUT_TOOL))
+
+$(METAL)/cire.def: $(METAL)/inputs.sha256
+	env CIRE_BUILD=$(METAL) CIRE_BASE_DEF=$(BASE)/cire.def CIRE_ROUTE_OPTIONS="$(METAL_ROUTE_OPTIONS)" \
+	  $(call layout,flow/metal_change.tcl,$(METAL)/metal_change.log)
+	$(PYTHON) scripts/splice_def.py $(BASE)/cire.def $(METAL)/metal_change_routed.def $(METAL)/metal_change_nets.txt $@
+
+$(FINAL_DB): $(METAL)/cire.def
+	rm -rf $(METAL)/rules && cp -r $(BASE)/build/layout/rules $(METAL)/rules
+	cp $(BASE)/build/layout/scan_chains.tsv $(METAL)/scan_chains.tsv
+	env CIRE_DEF=$< CIRE_DB=$@ $(call layout,flow/metal_database.tcl,$(METAL)/database.log)
+
+$(METAL)/scan_chains.tsv: $(FINAL_DB) ;
+
+# Mask layers that differ from release 2.0, from the GDS of each
+$(BASE)/cire.gds: $(BASE)/cire.def scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py $< $(TOP) $@ > $(BASE)/gds_merge.log 2>&1 || { tail -5 $(BASE)/gds_merge.log; exit 1; }
+
+mask-layers: $(BASE)/cire.gds $(FINAL)/$(TOP).gds scripts/mask_layers.py
+	$(PYTHON) scripts/mask_layers.py $(BASE)/cire.gds $(FINAL)/$(TOP).gds $(TOP) > $(METAL)/mask_layers.txt; \
+	  status=$$?; cat $(METAL)/mask_layers.txt; exit $$status
+
+.PHONY: mask-layers
+
+HANDOFF_DB := $(FINAL_DB)
+
 include tools/handoff.mk
 include tools/bench.mk
 
-.PHONY: all synth early equivalence layout $(LAYOUT_STAGES) final signoff ci-flow ci-equivalence clean FORCE
+.PHONY: all synth early equivalence layout $(LAYOUT_STAGES) base metal final signoff ci-flow ci-equivalence clean FORCE
 
 # HAND-OFF AND SIGN-OFF
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
 
-$(FINAL)/$(TOP).def: $(LAYOUT)/$(FINAL_STAGE).done
+$(FINAL)/$(TOP).def: $(METAL)/cire.def
 	mkdir -p $(FINAL)
-	cp $(LAYOUT)/$(FINAL_STAGE).def $@
+	cp $< $@
 
 # The kit's cell and macro layouts replace the abstracts of the routed DEF.
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/gds_merge.py
@@ -133,6 +190,22 @@ $(EQUIV_LAST)/passed: $(EQUIV_LAST)/inputs.sha256
 	$(call equivalence_job,$(@D),$(@D)/$(LAST_STAGE).v,)
 	cp $< $@
 
+# The changed layout's netlist against the RTL of release 2.1
+EQUIV_METAL := $(BUILD)/equivalence-metal
+
+metal-equivalence: $(EQUIV_METAL)/passed
+
+$(EQUIV_METAL)/inputs.sha256: $(FINAL_DB) tools/equivalence.yaml FORCE
+	$(call stamp,$(EQUIVALENCE_TOOL))
+
+$(EQUIV_METAL)/passed: $(EQUIV_METAL)/inputs.sha256 $(SYNTH)/$(TOP).v
+	$(call equivalence_reference,$(@D),$(SYNTH_RTL),scan_out)
+	$(call layout_netlist,$(FINAL_DB),$(@D)/metal.v)
+	$(call equivalence_job,$(@D),$(@D)/metal.v,)
+	cp $< $@
+
+.PHONY: metal-equivalence
+
 # CI
 ci:
 	bash scripts/ci.sh
@@ -140,6 +213,7 @@ ci:
 # PROJECT CHECKS
 # Each prints its figures and exits non-zero on a miss that tb/pending does not list.
 CHECK_ENV = CIRE_BUILD=$(LAYOUT) CIRE_SDC=$(SDC) CIRE_PENDING=tb/pending
+FINAL_CHECK_ENV = CIRE_BUILD=$(METAL) CIRE_SDC=$(SDC) CIRE_PENDING=tb/pending
 
 check-floorplan: $(LAYOUT)/place.done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/place.odb $(call layout_check,scripts/check_floorplan.tcl,$(LAYOUT)/check_floorplan.log)
@@ -147,31 +221,31 @@ check-floorplan: $(LAYOUT)/place.done
 check-flow: $(LAYOUT)/$(LAST_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(LAST_STAGE).odb $(call layout_check,scripts/flow_gate.tcl,$(LAYOUT)/flow_gate.log)
 
-check-clock: $(LAYOUT)/$(FINAL_STAGE).done $(HANDOFF)/$(TOP)_slow.spef
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(call layout_check,scripts/clock_report.tcl,$(LAYOUT)/clock_report.log)
+check-clock: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(call layout_check,scripts/clock_report.tcl,$(METAL)/clock_report.log)
 
 # Stage by stage arrivals of the clock tree, for the Clock tree part of the specification
-clock-stages: $(LAYOUT)/$(FINAL_STAGE).done $(HANDOFF)/$(TOP)_slow.spef
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
-	  $(call layout_check,scripts/clock_stages.tcl,$(LAYOUT)/clock_stages.log)
+clock-stages: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
+	  $(call layout_check,scripts/clock_stages.tcl,$(METAL)/clock_stages.log)
 
-check-scan-enable: $(LAYOUT)/$(FINAL_STAGE).done $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SPEF_SLOW=$(HANDOFF)/$(TOP)_slow.spef \
-	  CIRE_SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef $(call layout_check,scripts/check_scan_enable.tcl,$(LAYOUT)/check_scan_enable.log)
+check-scan-enable: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF_SLOW=$(HANDOFF)/$(TOP)_slow.spef \
+	  CIRE_SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef $(call layout_check,scripts/check_scan_enable.tcl,$(METAL)/check_scan_enable.log)
 
-check-compliance: $(LAYOUT)/$(FINAL_STAGE).done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/compliance.tcl,$(LAYOUT)/compliance.log)
+check-compliance: $(FINAL_DB)
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) $(call layout_check,scripts/compliance.tcl,$(METAL)/compliance.log)
 
-check-utilization: $(LAYOUT)/$(FINAL_STAGE).done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb $(call layout_check,scripts/utilization.tcl,$(LAYOUT)/utilization.log)
+check-utilization: $(FINAL_DB)
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) $(call layout_check,scripts/utilization.tcl,$(METAL)/utilization.log)
 
 check-lef: $(HANDOFF)/$(TOP).lef
 
 # Sign-off feeds the grid where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps; the points follow the final layout and are committed.
-power-sources: $(LAYOUT)/$(FINAL_STAGE).done
-	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(FINAL_STAGE).odb CIRE_SOURCES=signoff/power_sources.toml \
-	  $(call layout_check,scripts/power_sources.tcl,$(LAYOUT)/power_sources.log)
+power-sources: $(FINAL_DB)
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SOURCES=signoff/power_sources.toml \
+	  $(call layout_check,scripts/power_sources.tcl,$(METAL)/power_sources.log)
 
 check-fourstate:
 	bash scripts/fourstate.sh
@@ -183,12 +257,12 @@ POWER_DEF ?= $(FINAL)/$(TOP).def
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_DEF)
 
-picture: $(LAYOUT)/$(FINAL_STAGE).done
-	env CIRE_DEF=$(LAYOUT)/$(FINAL_STAGE).def CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(LAYOUT)/picture.log 2>&1 || { tail -5 $(LAYOUT)/picture.log; exit 1; }
+picture: $(FINAL)/$(TOP).def
+	env CIRE_DEF=$(FINAL)/$(TOP).def CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
 .PHONY: clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture ci
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)
+	rm -rf $(SYNTH) $(LAYOUT) $(BASE) $(METAL) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST) $(EQUIV_METAL)
 
 FORCE:

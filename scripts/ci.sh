@@ -26,8 +26,14 @@ step function signoff run signoff/cire.toml --only lock,design,bench,mutants,cov
 step bench-tables make bench-tables
 step bench-lockstep make bench-lockstep
 
-# FLOW AT FULL SIZE
+# RELEASE 2.1: RELEASE 2.0'S LAYOUT AND THE METAL-ONLY CHANGE
 step synthesis make synth
+step base make base
+step metal-change make metal
+step metal-equivalence make metal-equivalence
+step metal-compliance make check-compliance
+
+# FLOW AT FULL SIZE FOR THE NEXT RELEASE
 step early-synthesis signoff run signoff/cire.toml --early build/synth/cire.v --out build/signoff/early-synth
 step layout make layout
 step early-placed signoff run signoff/cire.toml --early build/layout/place.def --out build/signoff/early-place

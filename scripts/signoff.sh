@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-step build make final equivalence
+step build make final equivalence metal-equivalence
 step signoff signoff run signoff/cire.toml --out build/signoff/cire
 step handoff-and-scan-shift make handoff
 step clock make check-clock
@@ -29,7 +29,6 @@ step scan-enable make check-scan-enable
 step compliance make check-compliance
 step utilization make check-utilization
 step lef-tracks make check-lef
-step flow-gate make check-flow
 step four-state make check-fourstate
 
 if [ -n "$failed_steps" ]; then

@@ -48,6 +48,11 @@ from = ["u_cdc_bridge.ack_toggle", "u_cdc_bridge.result_toggle", "u_cdc_bridge.c
 reason = "acknowledge and result toggles and the core-alive flag (cleared by the core reset), each into a two-flop synchronizer on hclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.error_flag"]
+reason = "the OR of STATUS bits 12 to 8, registered on clk_core, into the two-flop synchronizer u_ahb.u_error_sync on hclk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc_bridge.held_write", "u_cdc_bridge.held_addr", "u_cdc_bridge.held_wdata"]
 reason = "request held from the launch until the acknowledge, loaded on clk_core when the synchronized request toggle changes"
@@ -68,6 +73,16 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizer, and the tester drives the pin in step with the 50 ns test clock"
+
+# METAL-ONLY CHANGE
+# Release 2.1 rewires spare cells of release 2.0's routed layout. Only the nets that it
+# rewires are routed again, on Metal1 to Metal4: the cell pins lie on Metal1, and Metal5
+# carries the reserved tracks and the clock trunk, which stay as they are.
+[frozen]
+start = "build/base/cire.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+reason = "release 2.1 is made on release 2.0's base layers, placement, pins and outline"
 
 # VIEWS
 # The layout is built from the kit's own technology and cell LEF, whose via rules the
