@@ -241,6 +241,12 @@ check-utilization: $(FINAL_DB)
 
 check-lef: $(HANDOFF)/$(TOP).lef
 
+# Five worst paths through the cells of the metal-only change, each clock capturing
+check-metal-paths: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
+	  CIRE_CHANGE=$(METAL)/metal_change.tsv timing_mode=func \
+	  $(call layout_check,scripts/metal_paths.tcl,$(METAL)/metal_paths.log)
+
 # Sign-off feeds the grid where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps; the points follow the final layout and are committed.
 power-sources: $(FINAL_DB)
@@ -260,7 +266,7 @@ power-breakdown:
 picture: $(FINAL)/$(TOP).def
 	env CIRE_DEF=$(FINAL)/$(TOP).def CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
-.PHONY: clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture ci
+.PHONY: check-metal-paths clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture ci
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(BASE) $(METAL) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST) $(EQUIV_METAL)
