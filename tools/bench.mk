@@ -91,3 +91,29 @@ bench-lockstep:
 	  fi; \
 	done < $(LOCKSTEP_BENCH)/runs.txt; \
 	if [ $$failed -eq 0 ] && [ $$runs -eq 12 ]; then echo "LOCKSTEP PASS $$runs runs"; else echo "LOCKSTEP FAIL"; exit 1; fi
+
+# ERROR INTERRUPT BENCH
+# The sign-off runs of the error interrupt bench, and its long run that saturates a frame.
+IRQ_BENCH ?= build/bench-irq
+IRQ_RUNS  := $(shell python3 -c 'import tomllib; c = tomllib.load(open("signoff/cire.toml", "rb")); \
+  print(" ".join(a.replace(" ", ",") for b in c["extra_bench"] if b["top"] == "cire_irq_tb" for a in b["plusargs"]))')
+
+.PHONY: bench-irq bench-irq-long
+bench-irq:
+	mkdir -p $(IRQ_BENCH)
+	{ $(call rtl_files,rtl); printf '%s\n' $(BENCH_MODELS) tb/cire_irq_tb.sv; } > $(IRQ_BENCH)/files.f
+	test -n "$(IRQ_RUNS)"
+	failed=0; for run in $(IRQ_RUNS); do \
+	  arguments=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+' | tr ',=' '.-'); \
+	  $(BENCH_SIM) -f $(IRQ_BENCH)/files.f --top cire_irq_tb --seed 1 $$arguments +period_ns=8 \
+	    > $(IRQ_BENCH)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $(IRQ_BENCH)/$$name.log | grep -qx 'BENCH PASS'; then echo "PASS $$run"; \
+	  else echo "FAIL $$run"; tail -3 $(IRQ_BENCH)/$$name.log; failed=1; fi; \
+	done; test $$failed -eq 0
+
+bench-irq-long:
+	mkdir -p $(IRQ_BENCH)
+	{ $(call rtl_files,rtl); printf '%s\n' $(BENCH_MODELS) tb/cire_irq_tb.sv; } > $(IRQ_BENCH)/files.f
+	$(BENCH_SIM) -f $(IRQ_BENCH)/files.f --top cire_irq_tb --seed 1 +test=frame_saturation +seed=1 +period_ns=8 \
+	  > $(IRQ_BENCH)/frame_saturation.log 2>&1; status=$$?; tail -2 $(IRQ_BENCH)/frame_saturation.log; \
+	  test $$status -eq 0 && tail -1 $(IRQ_BENCH)/frame_saturation.log | grep -qx 'BENCH PASS'
