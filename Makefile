@@ -132,6 +132,31 @@ $(METAL)/cire.def: $(METAL)/inputs.sha256
 	  $(call layout,flow/metal_change.tcl,$(METAL)/metal_change.log)
 	$(PYTHON) scripts/splice_def.py $(BASE)/cire.def $(METAL)/metal_change_routed.def $(METAL)/metal_change_nets.txt $@
 
+# The synthesized netlist of the change: release 2.0's, with the input cones of the
+# registers that the change adds or alters taken from the synthesis of the current RTL.
+# Sign-off's equiv compares the changed layout with it; a fresh synthesis of the whole
+# design restructures multipliers that the change never touched, which that comparison
+# cannot decide. Its equivalence with the RTL is proved as the synthesized netlist's is.
+PATCHED := $(BUILD)/synth-patch
+
+$(PATCHED)/$(TOP).v: $(BASE)/cire.def $(SYNTH)/$(TOP).v flow/metal_registers.txt scripts/patch_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/patch_netlist.py $(BASE)/build/synth/$(TOP).v $(SYNTH)/$(TOP).v $@ flow/metal_registers.txt
+
+EQUIV_PATCH := $(BUILD)/equivalence-patch
+
+patch-equivalence: $(EQUIV_PATCH)/passed
+
+$(EQUIV_PATCH)/inputs.sha256: $(PATCHED)/$(TOP).v tools/equivalence.yaml FORCE
+	$(call stamp,$(EQUIVALENCE_TOOL))
+
+$(EQUIV_PATCH)/passed: $(EQUIV_PATCH)/inputs.sha256
+	$(call equivalence_reference,$(@D),$(SYNTH_RTL),)
+	$(call equivalence_job,$(@D),$(PATCHED)/$(TOP).v,)
+	cp $< $@
+
+.PHONY: patch-equivalence
+
 $(FINAL_DB): $(METAL)/cire.def
 	rm -rf $(METAL)/rules && cp -r $(BASE)/build/layout/rules $(METAL)/rules
 	cp $(BASE)/build/layout/scan_chains.tsv $(METAL)/scan_chains.tsv
@@ -157,7 +182,7 @@ include tools/bench.mk
 .PHONY: all synth early equivalence layout $(LAYOUT_STAGES) base metal final signoff ci-flow ci-equivalence clean FORCE
 
 # HAND-OFF AND SIGN-OFF
-final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(PATCHED)/$(TOP).v
 
 $(FINAL)/$(TOP).def: $(METAL)/cire.def
 	mkdir -p $(FINAL)
@@ -269,6 +294,6 @@ picture: $(FINAL)/$(TOP).def
 .PHONY: check-metal-paths clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture ci
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(BASE) $(METAL) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST) $(EQUIV_METAL)
+	rm -rf $(SYNTH) $(LAYOUT) $(BASE) $(METAL) $(PATCHED) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST) $(EQUIV_METAL) $(EQUIV_PATCH)
 
 FORCE:

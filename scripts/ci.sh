@@ -22,7 +22,8 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/cire.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step function signoff run signoff/cire.toml --only lock,design,bench,mutants,coverage,faults --out build/signoff/ci-function
+step bench-irq make bench-irq
 step bench-tables make bench-tables
 step bench-lockstep make bench-lockstep
 
@@ -30,6 +31,7 @@ step bench-lockstep make bench-lockstep
 step synthesis make synth
 step base make base
 step metal-change make metal
+step patch-equivalence make patch-equivalence
 step metal-equivalence make metal-equivalence
 step metal-compliance make check-compliance
 

@@ -21,7 +21,7 @@ step() {
   fi
 }
 
-step build make final equivalence metal-equivalence
+step build make final equivalence patch-equivalence metal-equivalence
 step signoff signoff run signoff/cire.toml --out build/signoff/cire
 step handoff-and-scan-shift make handoff
 step clock make check-clock
