@@ -105,8 +105,16 @@ tests them.
   contents are undefined after a scan test. The host reloads the kernel and resets the
   core before functional use, which also clears both frames.
 
+* The five flops of the error interrupt of release 2.1 (``u_regs.error_flag``,
+  ``u_ahb.u_error_sync`` with two stages, ``u_ahb.irq_wdata[2]``, ``u_ahb.error_enable``)
+  are spare flops outside the chains. They clock in ``shift`` and ``capture`` and take
+  their functional inputs, so after a shift their state is unknown. The captures of
+  ``u_ahb.irq``, ``u_ahb.ahb_hrdata[2]`` and ``u_ahb.ahb_hrdata[3]`` must be masked,
+  unless both resets were applied after the last shift. The Specification (Clocks,
+  modes and resets) counts the faults that no scan test reaches.
+
 The sixteen chains hold 21,121 scan flops. Chains 0 to 14 shift on ``clk_core`` and chain
-15, which holds every ``hclk`` flop, on ``hclk``. No chain inverts its data.
+15, which holds every ``hclk`` flop of release 2.0, on ``hclk``. No chain inverts its data.
 
 =====  ========  ======  ================  =================
 chain  clock     length  scan in           scan out
@@ -144,25 +152,42 @@ within about 250 um of a cluster and all of it within 680 um (Manhattan distance
 
 Every spare input is tied low through an ``sg13g2_tielo`` that serves at most eight pins,
 except the flops' ``RESET_B``, which is tied high through an ``sg13g2_tiehi``. Every spare
-output is open. The flops have no clock and are in no scan chain. The cells are named
+output is open. The unused flops have no clock, and no spare flop is in a scan chain. The cells are named
 ``spare_<cluster>_<n>``, their tie cells ``spare_<cluster>_tie<n>`` and the tie nets
 ``spare_<cluster>_low<n>`` and ``spare_<cluster>_high<n>``. A cluster is named after its
 channel and number (``rasterizer0_0`` to ``deconvolution_3``) or after its band
 (``south_rasterizer1``, ``west_0``). The cells are fixed and marked dont_touch, and
 ``make check-utilization`` counts them apart from the function.
 
-A metal-only change takes the nearest spare of the kind that it needs. The change script
-first clears dont_touch on the spare and on its tie net, because the database refuses to
-connect either while it is set. It disconnects each input that the change needs from the
-tie net and connects it to the new signal, and moves the loads from their old driver to
-the spare's output. The tie cell stays and keeps the unused inputs tied. A spare flop also
-needs its ``CLK`` moved from the tie net to a nearby leaf net of its clock tree, and its
-``RESET_B`` to that domain's reset where the new register must reset. Its ``SCE`` and
-``SCD`` stay tied low, so the flop stays out of the chains and the chain order holds. No
-cell is added, moved or resized, so the timing repair of the ECO stage, which may add or
-resize cells, is left out of such a change. Sign-off's frozen check, with the placement
-and the base layers kept, can then confirm that only the metal layers changed. No such
-change has been made on the block.
+A metal-only change takes the nearest spare of the kind that it needs. It disconnects
+each input that the change needs from the tie net and connects it to the new signal, and
+moves the loads from their old driver to the spare's output. The tie cell stays and keeps
+the unused inputs tied. A spare flop also has its ``CLK`` moved to a leaf net of its
+clock's free tree that has room under the fanout limit, and its ``RESET_B`` to a branch
+of that domain's reset tree. Its ``SCE`` and ``SCD`` stay tied low, so the flop stays out
+of the chains and the chain order holds. No cell is added, moved or resized, so the
+timing repair of the ECO stage is left out of such a change.
+
+Release 2.1 is such a change (``make metal``, ``flow/metal_change.tcl``). It works on
+the routed DEF of release 2.0, in which every net that the change leaves alone is made
+special wiring with its own shapes, so that the router treats it as fixed metal. Only the
+changed nets are routed, on Metal1 to Metal4, and their wiring is spliced into release
+2.0's DEF (``scripts/splice_def.py``). Sign-off's frozen check confirms that the
+placement, the base layers, the pins and the outline are release 2.0's. Two spare flops
+of the north_deconvolution cluster cannot be used while the release 2.0 wiring is held,
+because a Metal2 wire of another net runs over their output pins; the change script
+passes them over.
+
+Release 2.1 uses 23 spares, and 681 are left:
+
+====================  ======  =======  ======  ======  =====
+cluster               inv_2   nand2_1  nor2_1  mux2_1  flops
+====================  ======  =======  ======  ======  =====
+deconvolution_2       7       7        5       4       4
+deconvolution_3       8       8        8       4       1
+north_deconvolution   4       1        8       2       2 (output pins covered)
+the other 19 each     8       8        8       4       4
+====================  ======  =======  ======  ======  =====
 
 Power grid
 ----------
@@ -216,6 +241,46 @@ two on the block edges.
 * The LEF abstract leaves a strip of 0.62 um open in its Metal5 obstruction, centred on
   each reserved track, so the chip router keeps its spacing to the block.
 * The chip routes nothing else on Metal5 over the block, and nothing on TopMetal1.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 adds the error interrupt (Interface, section IRQ bits) as a change in the
+metal and via layers of release 2.0. Twenty-three spare cells are wired in and 60 nets
+are routed again, on Metal1 to Metal4 and Via1 to Via3 (see Spare cells). Every cell and
+its place, the pins, the outline, the power grid and every layer from Via4 up are those
+of release 2.0. A chip that integrated release 2.0 changes the following.
+
+* GDS: take the new one. The masks that differ are Metal1, Via1, Metal2, Via2, Metal3,
+  Via3 and Metal4 (``make mask-layers``). The base layers and the layers from Via4 up are
+  equal, so a chip whose masks of release 2.0 are made needs only those seven anew.
+* Netlist: take the new one. The instances and their names are release 2.0's, and 23
+  spare instances now carry logic; the five new registers go by their output nets
+  (``u_regs.error_flag``, ``u_ahb.u_error_sync.meta``, ``u_ahb.u_error_sync.q``,
+  ``u_ahb.irq_wdata[2]``, ``u_ahb.error_enable``).
+* SPEF: take the new files. They differ on the 60 changed nets.
+* Timing models and SDC files: take the new ones. ``irq`` keeps its register and reads
+  1.122 and 0.976 ns clock to output at the slow corner, against 1.120 and 0.974 ns. The
+  setup of the AHB-Lite address-phase inputs grows by up to 1.17 ns (``ahb_hsize[1]``
+  3.313 ns against 2.145 ns at the slow corner), because the IRQ read decode now passes
+  through the new cells 200 um to the east, and that of ``hresetn`` by 0.84 ns, because
+  its branch now reaches two flops in the deconvolution channel. Every such input still
+  meets the 9 ns budget of Ports by edge with more than 6.5 ns to spare at the block's registers
+  (``make check-metal-paths``). The reference arrivals of the SDC files moved by at most
+  7 ps, so the other ports' figures moved by a few ps.
+* Unchanged: the LEF abstract, the pins and their order, the outline, the supply pins and
+  the feed points, and the scan chain order file. The five new flops are outside the
+  chains, so the chains, their lengths and their order are release 2.0's; a tester must
+  mask the captures of ``irq`` and ``ahb_hrdata[3:2]`` (see Test).
+* A timer reports the clock pins of 83 spare flops as unclocked, against 88 (see
+  Constraints).
+
+The firmware finds the feature by writing ``(ENABLE << 1) | 4`` to IRQ with bit 0 at 0
+and reading bit 2 back; release 2.0 reads it as 0. With ERROR_ENABLE at 1, ``irq`` also
+rises while any of STATUS bits 8 to 12 is set: the handler reads IRQ, serves a result if
+bit 0 is set, and clears the STATUS bits that it read by writing them back, after which
+ERROR reads 0 (Interface, section IRQ bits). Firmware that never sets bit 2 sees release
+2.0's block, cycle for cycle.
 
 Changes from release 1.1
 ------------------------
@@ -456,7 +521,7 @@ example, the event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.8
 The arrival differs by about 1.4 ns between the slow and fast corners, so each file must
 be used at its own corner only. ``make handoff-sdc`` reads each file into the timer with
 the hand-off netlist and its corner's SPEF. Each file leaves no unconstrained endpoint and
-no pattern that matches nothing. The timer reports the clock pins of the 88 spare flops
+no pattern that matches nothing. The timer reports the clock pins of the 83 unused spare flops
 (``spare_*/CLK``) as unclocked, because they are tied low, and the check finds no other
 unclocked pin. Every input reads the same setup and hold slack as under the block's own
 constraints. Outputs read up to 0.168 ns less at the slow corner, 0.186 ns less at the

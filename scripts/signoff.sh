@@ -22,7 +22,8 @@ step() {
 }
 
 step build make final equivalence patch-equivalence metal-equivalence
-step signoff signoff run signoff/cire.toml --out build/signoff/cire
+# SIGNOFF_FLAGS may add --record, for the run that renews runs/signoff.csv.
+step signoff signoff run signoff/cire.toml --out build/signoff/cire ${SIGNOFF_FLAGS:-}
 step handoff-and-scan-shift make handoff
 step clock make check-clock
 step scan-enable make check-scan-enable
