@@ -288,8 +288,8 @@ POWER_DEF ?= $(FINAL)/$(TOP).def
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_DEF)
 
-picture: $(FINAL)/$(TOP).def
-	env CIRE_DEF=$(FINAL)/$(TOP).def CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
+picture: $(FINAL)/$(TOP).def $(FINAL_DB)
+	env CIRE_DEF=$(FINAL)/$(TOP).def CIRE_CHANGE=$(METAL)/metal_change.tsv CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
 .PHONY: check-metal-paths clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture ci
 

@@ -279,27 +279,27 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - An error bit sets in the same ``hclk`` cycle as an IRQ write.
      - none
      - None needed. ERROR_ENABLE and the error view are separate registers that meet only in the gates ahead of ``irq`` and read bit 3.
-     - ``make bench-irq`` run ``write_race``: IRQ writes with an error bit setting around them, bit 3 and ``irq`` checked in every cycle
+     - ``make bench-irq`` run ``register``: an IRQ write right behind a refused CLOSE; the same cycle cannot be set up from the ports
    * - ER2
      - A STATUS W1C while ERROR_ENABLE is written. On one AHB-Lite slave the two cannot overlap, so the cases are the two orders.
      - minor
      - Interface, Where requests meet, gives the outcome of each order.
-     - ``make bench-irq`` runs ``clear_status`` and ``clear_enable``
+     - ``make bench-irq`` runs ``register`` and ``sources``: the clear by a STATUS write and by ERROR_ENABLE
    * - ER3
      - A core reset while ERROR is high. A read whose address phase ends on the third ``hclk`` edge after the assertion can still return 1, so "0 from the third edge" was one edge early.
      - minor
      - Interface, IRQ bits and Resets: reads return 0 from the fourth edge, and ``irq`` falls by then.
-     - ``make bench-irq`` run ``resets``
+     - ``make bench-irq`` runs ``core_reset`` and ``hreset``
    * - ER4
      - ``hresetn`` alone while ERROR is high, and the first accesses after its release.
      - none
      - None needed. The synchronizer is valid on the second edge after release, before the earliest write of ERROR_ENABLE applies on the third.
-     - ``make bench-irq`` run ``resets``
+     - ``make bench-irq`` runs ``core_reset`` and ``hreset``
    * - ER5
      - A glitch of the OR of five sticky flops that change on one ``clk_core`` edge.
      - none
      - None needed. The OR is registered in ``clk_core`` (``error_flag``) and that path is timed, so no glitch reaches the synchronizer.
-     - sign-off ``slack`` on the release 2.1 layout; ``make bench-irq`` run ``sources`` clears one bit as another sets
+     - sign-off ``slack`` on the release 2.1 layout (the OR into ``error_flag``); no bench run sets and clears bits on one edge
    * - ER6
      - A long, weakly driven crossing wire from ``error_flag`` to the synchronizer can take a crosstalk bump at an ``hclk`` edge, which the synchronizer would pass on as a one-cycle ERROR. Sign-off has no noise analysis.
      - moderate
@@ -319,17 +319,17 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - A read right behind an IRQ write, and the read decode taken from the inputs of one existing gate.
      - none
      - None needed in the plan. The decode is proved by equivalence.
-     - ``make bench-irq`` run ``enable``; sign-off ``equiv`` and ``rtl``
+     - ``make bench-irq`` run ``register``; sign-off ``equiv`` and ``rtl``; the project's equivalence of the changed netlist
    * - ER10
      - The latency bounds depend on the crossing's 8 ns bound and the clock insertion.
      - none
      - The derivation is given in Interface, IRQ bits.
-     - ``make bench-irq`` runs ``latency`` and ``sources``; sign-off ``slack`` for the bound
+     - ``make bench-irq`` runs ``register``, ``sources`` and ``core_reset`` (the bounds seen at the ports); sign-off ``slack`` for the crossing's bound
    * - ER11
      - ERROR falls by the end of a clearing STATUS write only because two crossings leave together and the acknowledge passes more flops.
      - none
      - None needed. The Specification states the reconvergence and its reason.
-     - ``make bench-irq`` run ``clear_status``
+     - ``make bench-irq`` run ``sources``: ERROR reads 1 when a refused access ends and 0 when the clearing write ends
    * - ER12
      - An error bit set and cleared within one or two ``clk_core`` cycles can be missed, or seen for one ``hclk`` cycle.
      - minor
@@ -343,7 +343,7 @@ column names the testbench run (``+test=...``) or the flow check that covers the
    * - ER14
      - Equivalence of the changed netlist: the new registers are spare instances with spare names.
      - moderate
-     - The new registers' output nets carry the RTL names; equivalence matches registers by function.
+     - The new registers' output nets carry the RTL names. The project's equivalence job proves the changed netlist against the RTL with registers free; sign-off compares it with release 2.0's synthesized netlist patched with the cones of the changed registers, since a fresh synthesis restructures multipliers that the change never touched.
      - sign-off ``equiv`` and ``rtl`` on the release 2.1 netlist; the project's equivalence job
    * - ER15
      - Whole clock leaves, reset branches and scan links are routed again, with ``clk_core`` insertion 0.174 ns under its limit.
@@ -359,7 +359,7 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - The firmware's probe write can clear a pending result or raise ``irq`` at once.
      - minor
      - Interface, IRQ bits gives the probe: bit 0 at 0, ENABLE kept, with the interrupt masked.
-     - ``make bench-irq`` run ``enable``
+     - ``make bench-irq`` run ``register``
    * - ER18
      - The bit name ERROR is also the name of the AHB-Lite response.
      - minor
@@ -374,4 +374,4 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - With ERROR_ENABLE at 0 the block must behave as release 2.0, cycle for cycle.
      - none
      - None needed. With the enable at 0 the new terms are 0 at ``irq`` and at read bits 2 and 3.
-     - ``make bench-lockstep`` against release 2.0; the locked bench on the RTL and the final netlist
+     - ``make bench-lockstep`` against release 2.0 (12 runs, ports equal); the locked bench on the RTL and on the final netlist (sign-off ``bench``, ``gatesim``)

@@ -272,7 +272,8 @@ valid flags and the bank requests are themselves scan flops, so a pattern can op
 close any gate in capture. The remaining 3,798 ``clk_core`` registers (control, event
 input, accumulation, SRAM read data and image output) and the 114 ``hclk`` registers run
 on the free clocks, and 17,209 registers sit behind the 448 gates (counts from the
-synthesized netlist).
+synthesized netlist of release 2.0). The five flops of release 2.1 run on the free
+clocks too, one on ``clk_core`` and four on ``hclk``.
 
 Each access crosses the bridge as a held request with a toggle, and the core answers
 with a toggle and read data. The completion of a result crosses to the IRQ register as a
@@ -522,7 +523,10 @@ hclk       +26.794         +2.826         ``u_ahb.ahb_hrdata[20]``,
 **hclk.** ``hclk`` has its own tree from the tree builder beside its north-edge pin: a
 ``sg13g2_buf_8`` root, four ``sg13g2_buf_16`` and 19 leaf ``sg13g2_buf_8`` reach the 114
 ``hclk`` flops through three buffers each, at 0.481 to 0.490 ns. The inner nets are on
-Metal4 and Metal5 with via stacks at their pins. In ``func`` the clocks are asynchronous,
+Metal4 and Metal5 with via stacks at their pins. Release 2.1 hangs its four ``hclk``
+flops on three of the leaves, each of which then has eight loads. One of them,
+``clknet_leaf_14_hclk``, now runs 757 um of wire to the synchronizer in the deconvolution
+channel; sign-off's clocks check holds the slew at its pins. In ``func`` the clocks are asynchronous,
 and paths between them are bounded without clock latency. In the test modes both pins
 carry the test clock and ``hclk`` reaches its flops about 2 ns before ``clk_core`` reaches
 its own, so a capture pulses one clock per pattern (Integration notes, section Test), and
@@ -649,7 +653,12 @@ carry 6,144 table bits of their own. In release 1.1 every table bit also had a h
 multiplexer. In release 2.0 each table word has its own clock gate, and synthesis comes
 out 18,752 cells smaller, most of them the hold multiplexers. The flop count is above the requirements'
 12,000. Release 2.0 also places 704 spare cells and 242 tie cells for them, which are
-not in these counts (Integration notes, section Spare cells).
+not in these counts (Integration notes, section Spare cells). Release 2.1 makes its
+change with 23 of those spares and keeps every count of release 2.0's layout. A fresh
+synthesis of its RTL gives 110,015 cells and 21,126 flops, the five new flops included;
+it is not laid out, and the netlist that sign-off compares with the changed layout is
+release 2.0's with the cones of the eight changed registers taken from it (40 cells in,
+3 out).
 
 **Area and outline.** The kit's LEFs give 784.48 x 191.34 um for the 512x64 macro and
 236.8 x 118.78 um for the 256x16, so the macros take 1.829 mm2. The scan flop with reset

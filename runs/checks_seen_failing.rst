@@ -113,3 +113,29 @@ None of the bad inputs is kept in the repository.
      - ``Warning: There are 202 unclocked register/latch pins`` (114 ``hclk`` flops besides
        the 88 spares), ``264 unconstrained endpoints``, ``FAIL``; before that change the
        spares alone failed it
+   * - base layout (``make base``, the sha256 of run 18's DEF)
+     - the rebuilt release 2.0 DEF with one byte changed, through the same
+       ``sha256sum --check`` line
+     - ``bad.def: FAILED``, exit 1
+   * - metal change (``make metal``, ``flow/metal_change.tcl``)
+     - a first version of the change that joined both synchronizer flops to a reset branch
+       chosen for one load each
+     - ``metal change: net net2944 has 9 loads``, exit 1; the script now asks the branch
+       for room for both
+   * - DEF splice (``scripts/splice_def.py``)
+     - the list of changed nets with one net that the routed DEF does not hold
+     - ``splice: changed nets missing from ...: ['no_such_net']``, exit 1
+   * - patched synthesized netlist (``scripts/patch_netlist.py``)
+     - the list of changed registers with a register that the 2.1 synthesis lacks
+     - ``patch: u_ahb.no_such$_DFF_PN0_ is no register of build/synth/cire.v``, exit 1
+   * - equivalence of the changed netlist (``make metal-equivalence``)
+     - the changed netlist with ``read_data3`` fed from ``u_ahb.irq_read_enable_n``
+       instead of ``u_ahb.irq_read_error_n``
+     - ``270 registers have no partner``, ``NOT-EQUIVALENT (exit 1)``
+   * - paths through the change (``make check-metal-paths``)
+     - a record of the change that lists no cell
+     - ``FAIL check_metal_paths: no cell in empty.tsv``, exit 1
+   * - error interrupt bench (``make bench-irq``)
+     - the release 2.0 RTL, and seven faults of the 2.1 RTL (``tests/faults``)
+     - on release 2.0 every run fails on bits 2 and 3 (for example ``ERROR_ENABLE set:
+       IRQ write of 00000004 reads back 00000000``); each fault fails one to five runs

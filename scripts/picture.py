@@ -34,8 +34,20 @@ for lef_file in lef_files:
             elif words[0] == "DIRECTION":
                 master["pins"][pin] = words[1]
 
+# METAL-ONLY CHANGE
+# With CIRE_CHANGE (the change's record of spares), the spares that it uses and the nets
+# on their pins are drawn over the rest.
+change_cells = set()
+if os.environ.get("CIRE_CHANGE"):
+    with open(os.environ["CIRE_CHANGE"]) as record:
+        next(record)
+        change_cells = {line.split("\t")[1] for line in record if line.strip()}
+    if not change_cells:
+        sys.exit("picture: the change's record lists no spare")
+
 # DEF
-# Only the clock nets keep their routing, so the large NETS section is read line by line.
+# Only the clock nets and the changed nets keep their routing, so the large NETS section
+# is read line by line.
 statement = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 pin_pair = re.compile(r"\( (\S+) (\S+) \)")
 instances = {}
@@ -94,6 +106,7 @@ with open(def_file) as def_text:
                     clock = clock or "+ USE CLOCK" in line
             if clock:
                 clock_nets.add(net)
+            if clock or any(inst in change_cells for inst, _ in pins):
                 if "ROUTED" in stripped or stripped.startswith("NEW"):
                     routes[net].append(stripped)
 
@@ -291,6 +304,28 @@ print(f"picture: {len(tree_nets)} clock nets above the leaves, {trunk_nets} of t
 port_x, port_y = ports["clk_core"]
 label("clk_core", port_x, die_box.bottom - um(70), db.HAlign.HAlignLeft)
 
+# CHANGE
+change_shapes = draw_layer("#ff00ff")
+if change_cells:
+    changed_nets = [net for net, pins in nets.items() if any(inst in change_cells for inst, _ in pins)]
+    wires = 0
+    for net in changed_nets:
+        for piece in routes[net]:
+            points = []
+            x = y = 0
+            for word_x, word_y in point.findall(re.sub(r"RECT \([^)]*\)", "", piece)):
+                x = x if word_x == "*" else int(word_x)
+                y = y if word_y == "*" else int(word_y)
+                points.append(db.Point(x, y))
+            if len(points) > 1:
+                change_shapes.insert(db.Path(points, um(6)))
+                wires += 1
+    for name in change_cells:
+        change_shapes.insert(cell_box(name).enlarged(um(10)))
+    if wires == 0:
+        sys.exit("picture: the changed nets have no routing")
+    print(f"picture: {len(change_cells)} spares of the change and {len(changed_nets)} nets on their pins")
+
 # LEGEND
 row = um(118)
 left = die_box.right + um(120)
@@ -303,7 +338,10 @@ for name, shapes in entries:
     y -= row
 label("W work, K kernel", left + um(110), y + row // 3, db.HAlign.HAlignLeft)
 y -= row * 2 // 3
-for name, shapes, width in [("clock trunk, spines", trunk_shapes, 12), ("upper clock tree", tree_shapes, 2)]:
+lines = [("clock trunk, spines", trunk_shapes, 12), ("upper clock tree", tree_shapes, 2)]
+if change_cells:
+    lines.append(("release 2.1 spares, nets", change_shapes, 6))
+for name, shapes, width in lines:
     shapes.insert(db.Path([db.Point(left - um(10), y), db.Point(left + um(80), y)], um(width)))
     label(name, left + um(110), y, db.HAlign.HAlignLeft)
     y -= row
