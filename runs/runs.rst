@@ -198,10 +198,49 @@ figures are in the records.
      - -
      - 0
      - 6.32, 71.0%
+   * - 19 metal-only change, first sign-off
+     - ``51db779``
+     - ``frozen`` failed on layers named the wrong way round and ``equiv`` left 60
+       multiplier registers undecided against a fresh synthesis; ended for want of memory
+     - +0.492 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - -
+     - 0
+     - 6.32, 71.0%
+   * - 20 extra DRC rules on release 2.1
+     - ``51db779`` (copy)
+     - ``--only drc`` with the extra rules: 862 rules, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - 21 release 2.1 sign-off of record
+     - ``7a35cb8``
+     - clean checkout: ``make signoff`` with ``--record``, 9 passed, SIGNOFF PASS, 31
+       checks; frozen 9 of 9, 60 nets rerouted, no cell added, removed, moved or resized
+     - +0.492 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - -
+     - 0
+     - 6.32, 71.0%
+   * - 22 release 2.1
+     - ``739d195``
+     - the clone of run 21, pulled to the commit of its record: ``signoff run --release``
+     - +0.492 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - -
+     - 0
+     - 6.32, 71.0%
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
 ``09_extra_rules.rst``, ``10_clean_signoff.rst``, ``11_signoff_of_record.rst``,
-``12_release.rst``, ``13_extra_rules.rst``, ``14_release.rst``, ``15_power_baseline.rst``, ``16_lane_regions.rst``, ``17_gated_signoff.rst``, ``18_release.rst``, and
+``12_release.rst``, ``13_extra_rules.rst``, ``14_release.rst``, ``15_power_baseline.rst``, ``16_lane_regions.rst``, ``17_gated_signoff.rst``, ``18_release.rst``, ``19_metal_change_trial.rst``,
+``20_extra_rules.rst``, ``21_release_2_1_signoff.rst``, ``22_release.rst``, and
 ``checks_seen_failing.rst`` for the project's own checks.
-``signoff.csv`` holds the figures of run 17's layout that sign-off's record check compares.
+``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.

@@ -7,45 +7,54 @@ goes on in the other. The result leaves on a 64-bit valid/ready link, and a 32-b
 AHB-Lite slave on its own clock sets it up. The block is one flat level on IHP SG13G2 at
 125 MHz, with 13 single-port SRAMs from the kit.
 
-<img src="doc/layout.png" width="640" alt="routed cire: placed cells by unit, SRAM columns and the clk_core trunk">
+<img src="doc/layout.png" width="640" alt="routed cire: placed cells by unit, SRAM columns, the clk_core trunk and the spares of release 2.1">
 
-The routed block of release 2.0 (run 17): placed cells coloured by unit, the frame columns
-A0/B0 to A3/B3 of the two rasterizer slices, the work banks W0 to W3 and the kernel RAM K
-of the deconvolution slice, and the `clk_core` trunk and spines from the southwest corner.
+The routed block of release 2.1 (`make picture` on the layout of run 21): placed cells
+coloured by unit, the frame columns A0/B0 to A3/B3 of the two rasterizer slices, the work
+banks W0 to W3 and the kernel RAM K of the deconvolution slice, the `clk_core` trunk and
+spines from the southwest corner, and in magenta the 23 spare cells of the metal-only
+change with the nets on their pins.
 
-**Signed off.** One `make signoff` from a clean checkout of commit `ef2e364` (run 18)
-gives SIGNOFF PASS at `cire` with the locked limits and the outline goal, every project
-script passes, and the compliance report reads zero for all three rules. That layout is
-the same as run 17's, whose sign-off recorded the figures below. Releases are below.
+**Signed off.** Release 2.1 adds an error interrupt (IRQ bits 2 and 3) to release 2.0 by
+a change in the metal and via layers only, with 23 of the spare cells. In a clean
+checkout of commit `7a35cb8`, `make signoff` builds release 2.0's layout from its commit,
+makes the change and gives SIGNOFF PASS at `cire` with the locked limits and the outline
+goal, with the frozen check confirming release 2.0's placement, base layers, pins and
+outline, and every project script passes, with the compliance report at zero for all
+three rules (run 21, recorded with `--record`). The kit's extra DRC rules found no marker
+on the same layout (run 20). Releases are below.
 
 ## Targets
 
-Figures are from run 17 (commit `a08f5e7`, sign-off with `--record`) unless the run
-column says otherwise. Run 18 rebuilt the same layout from a clean checkout of `ef2e364`.
+Figures are from run 21 (a clean checkout of commit `7a35cb8`, sign-off with `--record`)
+unless the run column says otherwise. Run 17 gives release 2.0's; where the two differ,
+both are given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, three modes, three corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.492 ns (func, slow), +6.034 ns (shift, capture) | 17, sign-off `slack` |
-| hold, three modes, three corners | met | +0.095 ns (fast), +0.341 ns (slow) | 17, sign-off `slack` |
-| event link input delay | 3.2 ns | constrained as given, met | 17, sign-off `sdc`, `slack` |
-| image link output delay | 4.0 ns | as above | 17 |
-| AHB-Lite input and output delay | 9 ns | as above | 17 |
-| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.826 ns (slow corner, hand-off parasitics) | 17, `make check-clock` |
-| `clk_core` skew over every sink, SRAM clock pins included | at most 0.6 ns | 0.296 ns; 0.589 ns from the earliest early to the latest late arrival with derates | 17, `make check-clock` |
-| static IR drop | at most 3% per rail | 0.33% on the worse rail, fed at the 664 VDD and 678 VSS assumed TopMetal2 crossings | 17, sign-off `ir` |
-| clock trunk segments below Metal4 | 0 | 0 (2,121 trunk nets) | 17, `make check-compliance` |
-| block shapes on reserved Metal5 tracks | 0 | 0 | 17, `make check-compliance` |
-| unpadded cells of five or more signal pins | 0 | 0 | 17, `make check-compliance` |
-| outline | 1.4:1, 61% at the start, fixed at freeze | 3,007.20 x 2,155.44 um (6,481,839 um2, in the locked band), 71.0% routed | 17, sign-off `goals` |
-| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | 17, bench `+test=workload` |
-| Richardson-Lucy pass at K = 15 | about 116,000 cycles at 8 lanes | 115,472 cycles (`FIGURE pass_cycles`) | 17, bench `+test=k15` |
-| size | about 105,000 instances (estimate); at most 115,000 synthesized for release 2.0 | 110,096 cells synthesized; 140,071 placed, of which 704 spare cells and 242 tie cells for them | 17 |
-| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean (the extra rules last ran on release 1.1's layout, run 13) | 17, sign-off `drc`, `lvs` |
-| power on the workload | at most 170 mW for release 2.0; clock and sequential below release 1.1's | 141.6 mW, of which clock 44.2 mW (66.7 in 1.1) and sequential 45.5 mW (99.8 in 1.1) | 17, sign-off `power` |
+| setup, three modes, three corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.492 ns (func, slow); +5.875 ns (shift, capture; +6.034 in run 17) | 21, sign-off `slack` |
+| hold, three modes, three corners | met | +0.095 ns (fast), +0.341 ns (slow) | 21, sign-off `slack` |
+| event link input delay | 3.2 ns | constrained as given, met | 21, sign-off `sdc`, `slack` |
+| image link output delay | 4.0 ns | as above | 21 |
+| AHB-Lite input and output delay | 9 ns | as above; the worst input path through the change has 6.9 ns of slack | 21, `make check-metal-paths` |
+| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.826 ns (slow corner, hand-off parasitics) | 21, `make check-clock` |
+| `clk_core` skew over every sink, SRAM clock pins included | at most 0.6 ns | 0.296 ns; 0.589 ns from the earliest early to the latest late arrival with derates | 21, `make check-clock` |
+| clock pin slew at typical | at most 150 ps (sign-off) | 141.4 ps at the synchronizer of release 2.1 on a long `hclk` leaf (34.3 ps in run 17) | 21, sign-off `clocks` |
+| static IR drop | at most 3% per rail | 0.33% on the worse rail, fed at the 664 VDD and 678 VSS assumed TopMetal2 crossings | 21, sign-off `ir` |
+| clock trunk segments below Metal4 | 0 | 0 (2,121 trunk nets) | 21, `make check-compliance` |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 21, `make check-compliance` |
+| unpadded cells of five or more signal pins | 0 | 0 | 21, `make check-compliance` |
+| outline | 1.4:1, 61% at the start, fixed at freeze | 3,007.20 x 2,155.44 um (6,481,839 um2, in the locked band), 71.0% routed | 21, sign-off `goals` |
+| metal-only change | base layers, placement, pins, pin order and outline of release 2.0 kept | cells added, removed, resized, moved: 0; 60 nets routed again; Metal1 to Metal4 and Via1 to Via3 differ, every other layer equal | 21, sign-off `frozen`; `make mask-layers` |
+| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | 21, bench `+test=workload` |
+| Richardson-Lucy pass at K = 15 | about 116,000 cycles at 8 lanes | 115,472 cycles (`FIGURE pass_cycles`) | 21, bench `+test=k15` |
+| size | about 105,000 instances (estimate); at most 115,000 synthesized for release 2.0 | release 2.0: 110,096 cells synthesized; 140,071 placed, of which 704 spare cells and 242 tie cells for them. Release 2.1 keeps every cell; its RTL synthesizes fresh to 110,015 cells | 17, 21 |
+| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean; 0 markers in all 862 rules with the extra decks | 21, sign-off `drc`, `lvs`; 20 |
+| power on the workload | at most 170 mW for release 2.0; clock and sequential below release 1.1's | 141.6 mW, of which clock 44.2 mW (66.7 in 1.1) and sequential 45.5 mW (99.8 in 1.1) | 21, sign-off `power` |
 
 The locked planned size of 210,000 cells is set at twice the requirements' estimate, and
-sign-off's size check passes. The 110,096 synthesized cells are 5% over the estimate, most
-of it in the lanes' arithmetic and the tables' read multiplexers.
+sign-off's size check passes. The 110,096 synthesized cells of release 2.0 are 5% over the
+estimate, most of it in the lanes' arithmetic and the tables' read multiplexers.
 
 ## RTL freeze
 
@@ -53,8 +62,16 @@ The RTL was frozen at commit `c26ed0d` and reopened for release 2.0, because the
 breakdown of release 1.1 (run 15) showed that the 8,192 table flops, written only at
 setup, took 43.5 mW of the 219.7 mW with 21.1 mW more in the clock buffers that served only
 them, and that their hold multiplexers were most of the cells above the estimate. The
-divider and the post unit also ran on the free clock while no pass ran. The RTL is frozen
-again as of commit `29c8a3e`; no file under `rtl/` has changed since.
+divider and the post unit also ran on the free clock while no pass ran. The RTL was frozen
+again at commit `29c8a3e` for release 2.0.
+
+It was reopened once more for release 2.1, to add an error interrupt (IRQ bits 2 and 3,
+Interface, section IRQ bits): STATUS errors could be seen only by polling over the bus.
+The change went into the Specification and a fresh review first (Design review, rows ER1
+to ER20), and the RTL is frozen again as of commit `42f1bfb`; no file under `rtl/` has
+changed since. Release 2.1 is made in the metal layers of release 2.0's layout, so the
+flow from RTL (`make layout`) stays for the next full release and runs in CI, but is not
+what is released.
 
 The outline stays that of the first freeze: from 3,860,270 um2 of cells and macros at 61%
 starting utilization and 1.4:1, a core of 2,976.48 x 2,124.36 um and a die of
@@ -71,13 +88,20 @@ Closed:
   the clock tree as built (rows CT1 to CT8) and of the clock gates of release 2.0 (rows
   GC1 to GC8).
 * Bit-exact reference model (`model/`) and generated cases (`tests/cases/`).
+* Release 2.1's error interrupt (Interface, section IRQ bits): specification and review
+  before the RTL (rows ER1 to ER20), the RTL, a bench at the ports (`make bench-irq`, five
+  runs in sign-off as an extra bench, gate simulation of the final netlist included),
+  seven faults of the new RTL that the bench catches (sign-off `faults`, in CI), the
+  lockstep against release 2.0 with ERROR_ENABLE at 0, and the metal-only change itself:
+  23 spares, 60 nets, the frozen check passing (run 21), the extra DRC rules clean on its
+  layout (run 20), and the Integration notes' part Changes from release 2.0.
 * Full RTL at LANES = 8 with 448 clock gates: every table word, the lanes, the bank
   interfaces, the divider, the post unit's serializer and estimate product and each result
   slot pixel (Specification, section Clock gates).
 * The locked testbench (12 runs, about 6 s in Verilator), a table bench that writes every
   table word around each reset and counts every gate's edges (`make bench-tables`), and a
-  lockstep that runs the sign-off bench on the release 1.1 and current RTL and compares
-  every output port every cycle (`make bench-lockstep`, 826,526 `clk_core` cycles equal).
+  lockstep that runs the sign-off bench on the release 2.0 and current RTL and compares
+  every output port every cycle (`make bench-lockstep`, 12 runs equal).
 * Power: 141.6 mW on the workload against 219.7 mW for release 1.1 (runs 15 and 17).
 * Clock tree: the spine tap outputs carry the trunk wire rule, the trunk splits at the
   core middle, the spines are balanced on global-route parasitics and the gated branches
@@ -87,10 +111,10 @@ Closed:
   beside `ahb_htrans[1]`; the floorplan check fails on an AHB-Lite pin outside the group.
 * Spare cells: 704 in 22 clusters over every slice and band, inputs tied, kept through
   repair (Integration notes, section Spare cells).
-* A whole sign-off run from a clean checkout: SIGNOFF PASS, 30 checks, and every project
-  check passed (run 18, commit `ef2e364`).
-* CI (`.ci/run` in a clean clone of `5c2103a` with an empty `HOME`): 10 passed, 0 failed.
-  The later commits change documents only.
+* A whole sign-off run from a clean checkout: SIGNOFF PASS, 31 checks, and every project
+  check passed (run 21, commit `7a35cb8`); the release run on commit `739d195` (run 22).
+* CI (`.ci/run` in a clean clone of `ccb0783` with an empty `HOME`): 16 passed, 0 failed.
+  The later commits change documents and records only.
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
   CI.
 * The project's own checks (floorplan, flow gate, clock, scan enable timing, utilization,
@@ -107,9 +131,8 @@ Open:
   0.589 ns against 0.6 ns, 11 ps of margin. The ECO stage balances the gated branches on
   the flow's own extraction, which reads the spread 0.06 ns narrower than the hand-off
   parasitics on which the target is checked.
-* The kit's extra DRC rules were run on release 1.1's layout (run 13), not on release
-  2.0's. A release run leaves them out at this size, and a whole run with them takes about
-  three hours.
+* A release run leaves the kit's extra DRC rules out at this size; they ran on release
+  2.1's layout as a run of their own (run 20, 2.4 hours).
 * LANES = 4 is not available: the accumulation control and the sequencer are written for
   eight lanes.
 * The lanes' registers are not fenced beside their banks. The trial on the gated netlist
@@ -134,8 +157,9 @@ Open:
   rules do not allow, so it runs in CI and not in sign-off. It is a zero-delay RTL run:
   runt pulses at reset assertion and the gates' timing checks are left to the timer.
 * `frame_saturation`, a 67-million-cycle bench run that saturates a pixel, lies outside
-  the sign-off bench and the lockstep; `make bench-long` runs it.
-* Sign-off's equivalence check rests 2,260 of its 77,715 compare points (partial products
+  the sign-off bench and the lockstep; `make bench-long` runs it, and `make
+  bench-irq-long` runs the error interrupt's version of it.
+* Sign-off's RTL comparison rests 2,260 of its 77,730 compare points (partial products
   of the convolution lanes) on 20,000 random cycles rather than a proof; the project's own
   equivalence job in CI proves the final netlist against the RTL.
 * Not checked on the hand-off views: the abstract was only read back, and no router has
@@ -144,12 +168,54 @@ Open:
   (sign-off's density check is off); the chip fills the block's area.
 * The timing models have no arc for the asynchronous reset paths to the outputs that
   reset without a clock edge, so the chip does not time them.
-* No metal-only change has been made with the spare cells.
+* Release 2.1's five new flops are spare flops outside the scan chains: their 23 cells
+  carry 162 stuck-at faults that no scan test of the chains reaches, and the captures of
+  `irq` and `ahb_hrdata[3:2]` must be masked after a shift (Specification, section Clocks,
+  modes and resets; Integration notes, section Test).
+* Release 2.1's error interrupt bench cannot set up a STATUS write and an error setting
+  on one `clk_core` edge, nor an IRQ write in the same `hclk` cycle as an error, from the
+  ports (review rows ER1, ER5); its run `frame_saturation` (67 million cycles) lies
+  outside sign-off (`make bench-irq-long`). No run landed on the edge where the view of
+  the error bits may go either way.
+* Sign-off's `equiv` compares the changed layout with release 2.0's synthesized netlist
+  patched with the 2.1 synthesis' cones of the eight changed registers, not with a fresh
+  synthesis of the 2.1 RTL, whose restructured post-unit multipliers it could not decide
+  (run 19). The project's equivalence jobs prove the patched netlist and the changed
+  layout's netlist against the 2.1 RTL.
+* The setup arcs of the AHB-Lite address-phase inputs grew by up to 1.17 ns in release
+  2.1, since the IRQ read decode passes through spares 200 um away; they meet their
+  budget with more than 6.5 ns to spare.
+* Two spare flops of the north_deconvolution cluster have their output pins covered by
+  release 2.0's wiring and cannot be used by a metal-only change. Spares left in each
+  cluster (inv_2, nand2_1, nor2_1, mux2_1, flops): deconvolution_2 7, 7, 5, 4, 4;
+  deconvolution_3 8, 8, 8, 4, 1; north_deconvolution 4, 1, 8, 2, 2 (both covered); each of
+  the other 19 clusters 8, 8, 8, 4, 4.
 
 ## Releases
 
 A fresh clone holds no tags, so each release is named by its commit first and its tag
 second. Each release builds from its own commit with `make signoff`.
+
+### Release 2.1
+
+Release 2.1 is the block of commit `739d195` (tag `v2.1` on the commit that records it).
+Commit `7a35cb8` builds the same block; the commits between them add the record of
+sign-off figures, run records, the picture and documents. It rests on run 20 (the kit's extra DRC rules
+on its layout: no marker in 862 rules), run 21 (in a clean checkout of `7a35cb8`: `make
+signoff` with `--record`, which builds release 2.0's layout from `ef2e364`, makes the
+change and the hand-off views and runs the whole sign-off and every project check:
+SIGNOFF PASS, 31 checks) and run 22 (the same checkout at `739d195`: `signoff run
+signoff/cire.toml --release`). Records: `runs/19_metal_change_trial.rst`,
+`runs/20_extra_rules.rst`, `runs/21_release_2_1_signoff.rst`, `runs/22_release.rst`.
+
+What a chip team and the firmware change between 2.0 and 2.1 is in the Integration notes,
+section Changes from release 2.0. In short: new GDS (Metal1 to Metal4 and Via1 to Via3
+differ), netlist, SPEF, timing models and SDC files; the abstract, the pins, their order
+and the scan chain order file are unchanged; the AHB-Lite address-phase setup arcs grow
+by up to 1.17 ns; the tester masks the captures of `irq` and `ahb_hrdata[3:2]`.
+
+Release 2.0 stays buildable from its commit: `make base` builds its layout here, and
+`make signoff` in a checkout of `ef2e364` builds and signs it off.
 
 ### Release 2.0
 
@@ -207,15 +273,23 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks with mutants and coverage, the table bench and the
-release lockstep (which needs the history of a full clone), synthesis, `signoff run
---early` on the netlist and on the placed DEF, the flow at full size through the ECO
-stage, the floorplan check, the flow gate and the equivalence of the last netlist, and
-ends with a count of passed and failed steps.
+It runs sign-off's function checks with mutants, coverage and the faults of
+`tests/faults`, the error interrupt bench, the table bench and the lockstep against
+release 2.0 (which, like the base layout, needs the history of a full clone), synthesis,
+the release 2.0 base layout from its commit, the metal-only change, the equivalence of
+the patched synthesized netlist and of the changed layout's netlist with the RTL, the
+compliance report of the change, `signoff run --early` on the netlist and on the placed
+DEF, the flow from RTL at full size through the ECO stage, the floorplan check, the flow
+gate and the equivalence of its last netlist, and ends with a count of passed and failed
+steps.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the whole sign-off and
-every project check, and builds the hand-off views. Other targets: `make final` (GDS and
-DEF), `make handoff`, the `check-*` targets for the project's own checks,
+every project check, and builds the hand-off views; `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. The released block is built as `make base` (release 2.0's routed
+layout from commit `ef2e364`, checked against the DEF that run 18 signed off), then
+`make metal` (the change of `flow/metal_change.tcl`, spliced by `scripts/splice_def.py`).
+Other targets: `make final` (GDS and DEF), `make mask-layers`, `make check-metal-paths`,
+`make bench-irq`, `make bench-irq-long`, `make layout` (the flow from RTL), `make handoff`, the `check-*` targets for the project's own checks,
 `make clock-stages`, `make power-sources`, `make power-breakdown`, `make picture`,
 `make bench-tables`, `make bench-lockstep` and `make bench-long`. `build/`
 holds every result and is rebuilt from committed files; a stage is redone when its
@@ -231,10 +305,10 @@ open flow's IHP platform files at `$FLOW_HOME` (extraction rules and KLayout lay
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | locked testbench and cases, table bench, port trace, four-state and scan shift benches, open-item list (`tb/pending`) |
+| `tb/`, `tests/` | locked testbench and cases, error interrupt bench, table bench, port trace, four-state and scan shift benches, faults of the 2.1 RTL, open-item list (`tb/pending`) |
 | `model/` | reference model and case generator |
 | `constraints/` | the SDC for synthesis, layout and the three sign-off modes |
-| `flow/` | layout stages: rules, floorplan, grid, placement, clock tree, routing, ECO |
+| `flow/` | layout stages: rules, floorplan, grid, placement, clock tree, routing, ECO; the metal-only change of release 2.1 and its register list |
 | `scripts/` | the project's own checks, view writers, GDS merge, picture, CI steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, grid feed points |
