@@ -57,7 +57,8 @@ Clocks
   and 2.62 ns late at a sharp input edge, and the block's own clock report gives an
   insertion of 2.826 ns with the constraints' derates (limit 3.0 ns, run 17).
 * ``hclk`` (50 MHz) enters on the north edge beside the AHB-Lite pins. Its tree path is
-  0.40 ns early and 0.42 ns late at the slow corner.
+  0.40 ns early and 0.54 ns late at the slow corner (0.42 ns late in release 2.0; the
+  leaf that reaches release 2.1's synchronizer is the late one).
 * The two clocks are asynchronous. Only synchronized toggles and qualified buses cross
   inside the block, so the chip declares the clocks asynchronous to each other.
 * In scan both clock pins carry the test clock at 50 ns (20 MHz), in ``shift`` and
@@ -100,7 +101,7 @@ tests them.
 * ``scan_en`` changes with the same port delays as the other test inputs (20% of the
   test period against each clock). Inside the block it settles about 20 ns after the
   pin, and ``make check-scan-enable`` times its change with 18.1 ns of setup and
-  0.20 ns of hold to spare (run 17).
+  0.20 ns of hold to spare (run 21).
 * The SRAM clocks are not gated in scan and their enables are not blocked, so the SRAM
   contents are undefined after a scan test. The host reloads the kernel and resets the
   core before functional use, which also clears both frames.
@@ -217,7 +218,7 @@ TopVia1 and Metal5 straps                  1.0%
 via stacks, Metal1 rails, Metal4 stitches  1.5%
 =========================================  =====
 
-Sign-off measures 0.33% on VDD and 0.32% on VSS at the feed points (run 17), well inside
+Sign-off measures 0.33% on VDD and 0.32% on VSS at the feed points (run 21), well inside
 the block's 3%. The drop in the chip's TopMetal2, pads and package adds to the block's.
 We allot the block 0.5% of each rail at the assumed feed points, the measured drop with
 some margin, which leaves the chip 2.5% for its own part if the whole path from the pads
@@ -267,7 +268,8 @@ of release 2.0. A chip that integrated release 2.0 changes the following.
   its branch now reaches two flops in the deconvolution channel. Every such input still
   meets the 9 ns budget of Ports by edge with more than 6.5 ns to spare at the block's registers
   (``make check-metal-paths``). The reference arrivals of the SDC files moved by at most
-  7 ps, so the other ports' figures moved by a few ps.
+  7 ps, so the other ports' figures moved by a few ps. The late ``hclk`` tree path in the
+  models grows from 0.42 to 0.54 ns (see Clocks).
 * Unchanged: the LEF abstract, the pins and their order, the outline, the supply pins and
   the feed points, and the scan chain order file. The five new flops are outside the
   chains, so the chains, their lengths and their order are release 2.0's; a tester must
@@ -361,8 +363,8 @@ fast     1.32 V, -40 C         1.32 V, -55 C        x 0.88       hold
      - checked
    * - ``cire.gds``
      - routed block with the kit's cells and SRAM layouts merged, no metal fill
-     - sign-off's DRC with the main rules, no marker, and LVS (run 17). The kit's extra
-       rules ran on release 1.1's layout (run 13), not on this one.
+     - sign-off's DRC with the main rules, no marker, and LVS (run 21); the kit's extra
+       rules, no marker (run 20)
    * - ``cire.lef``
      - abstract: outline, site, pins, merged obstructions on Metal1 to Metal4 and
        TopMetal1, Metal5 strips between the reserved tracks (about 200 KB)
@@ -389,8 +391,7 @@ fast     1.32 V, -40 C         1.32 V, -55 C        x 0.88       hold
 
 Not checked on the views: the abstract was only read back, and no router has placed it or
 routed to it; its antenna areas were not tried in a chip-level antenna run; the models
-were not timed with a chip's own derates. The kit's extra DRC rules were not run on the
-layout of release 2.0. The GDS holds no metal fill and the kit's density rules were not
+were not timed with a chip's own derates. The GDS holds no metal fill and the kit's density rules were not
 run on the block. The chip fills the block's area with its own fill and must keep the
 reserved Metal5 tracks clear of it.
 
@@ -448,7 +449,7 @@ input delay, the hold figure the hold slack negated. The clock to output figures
 period less the setup slack and the hold slack with no output delay. The model column is
 the corner's Liberty model alone in a top with the block's ports, and the block column
 is the hand-off netlist with the corner's SPEF. The check allows 10 ps between them. All
-figures are in ns, on the layout of run 17.
+figures are in ns, on the layout of run 21.
 
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
 port            figure                     slow model  slow block  typical model  typical block  fast model  fast block
@@ -463,16 +464,16 @@ img_data[0]     clock to output, latest         3.523       3.523          2.272
 img_data[0]     clock to output, earliest       3.104       3.107          1.993          1.993       1.361       1.362
 img_data[63]    clock to output, latest         3.541       3.539          2.294          2.292       1.588       1.587
 img_data[63]    clock to output, earliest       3.131       3.131          2.020          2.020       1.388       1.388
-ahb_haddr[0]    setup                           1.696       1.696          1.017          1.017       0.630       0.630
-ahb_haddr[0]    hold                           -0.190      -0.190         -0.107         -0.107      -0.057      -0.057
-ahb_haddr[11]   setup                           1.919       1.919          1.188          1.187       0.730       0.730
-ahb_haddr[11]   hold                           -0.140      -0.140         -0.072         -0.072      -0.035      -0.035
-ahb_hrdata[0]   clock to output, latest         1.146       1.145          0.715          0.714       0.471       0.471
-ahb_hrdata[0]   clock to output, earliest       0.995       0.995          0.617          0.617       0.406       0.406
-ahb_hrdata[31]  clock to output, latest         1.059       1.058          0.662          0.662       0.439       0.439
-ahb_hrdata[31]  clock to output, earliest       0.924       0.924          0.575          0.575       0.381       0.381
-irq             clock to output, latest         1.120       1.119          0.700          0.700       0.462       0.461
-irq             clock to output, earliest       0.974       0.974          0.605          0.605       0.399       0.399
+ahb_haddr[0]    setup                           2.864       2.864          1.656          1.655       1.020       1.020
+ahb_haddr[0]    hold                           -0.189      -0.189         -0.107         -0.107      -0.057      -0.057
+ahb_haddr[11]   setup                           3.032       3.032          1.763          1.762       1.083       1.082
+ahb_haddr[11]   hold                           -0.139      -0.139         -0.072         -0.071      -0.035      -0.034
+ahb_hrdata[0]   clock to output, latest         1.148       1.147          0.716          0.715       0.472       0.471
+ahb_hrdata[0]   clock to output, earliest       0.997       0.997          0.618          0.618       0.407       0.407
+ahb_hrdata[31]  clock to output, latest         1.061       1.060          0.664          0.663       0.440       0.440
+ahb_hrdata[31]  clock to output, earliest       0.926       0.926          0.576          0.576       0.382       0.382
+irq             clock to output, latest         1.122       1.121          0.701          0.701       0.462       0.462
+irq             clock to output, earliest       0.976       0.976          0.606          0.606       0.399       0.399
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
 
 No path from or to a port passes through an SRAM, so no figure in this table rests on
@@ -505,18 +506,18 @@ the corner's SPEF:
 ========  =======  ================================================  =====  =====
 clock     corner   reference register                                early  late
 ========  =======  ================================================  =====  =====
-clk_core  slow     ``u_angle_tables.row_table[34][25]$_DFF_PP0_``    2.355  2.672
-hclk      slow     ``u_cdc_bridge.u_ack_sync.meta$_DFF_PN0_``        0.423  0.485
-clk_core  fast     ``u_post.u_divider.step_conv[340]$_DFF_PP0_``     1.061  1.221
-hclk      fast     ``u_ahb.ahb_hrdata[25]$_DFF_PN0_``                0.180  0.209
-clk_core  typical  ``u_post.u_divider.step_rem[569]$_DFF_PP0_``      1.534  1.751
-hclk      typical  ``u_ahb.ahb_hrdata[20]$_DFF_PN0_``                0.267  0.308
+clk_core  slow     ``u_frame_b_bank2.dout[49]$_DFF_P_``              2.362  2.665
+hclk      slow     ``u_ahb.ahb_hrdata[22]$_DFF_PN0_``                0.428  0.491
+clk_core  fast     ``g_lane[6].u_lane.scaled_high[5]$_DFF_PP0_``     1.062  1.220
+hclk      fast     ``u_ahb.ahb_hrdata[22]$_DFF_PN0_``                0.183  0.212
+clk_core  typical  ``g_lane[0].u_lane.h_sin_low[26]$_DFFE_PP0P_``    1.536  1.750
+hclk      typical  ``u_ahb.ahb_hrdata[22]$_DFF_PN0_``                0.270  0.313
 ========  =======  ================================================  =====  =====
 
-Arrivals are in ns after the clock edge at the block's pin, on the layout of run 17. For
-example, the event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.872 ns
-(``-max``) and 2.355 ns (``-min``) at the slow corner, and the image link's 4.0 ns gives
-``img_data`` an output delay of 1.645 ns (``-max``) and -2.672 ns (``-min``).
+Arrivals are in ns after the clock edge at the block's pin, on the layout of run 21. For
+example, the event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.865 ns
+(``-max``) and 2.362 ns (``-min``) at the slow corner, and the image link's 4.0 ns gives
+``img_data`` an output delay of 1.638 ns (``-max``) and -2.665 ns (``-min``).
 
 The arrival differs by about 1.4 ns between the slow and fast corners, so each file must
 be used at its own corner only. ``make handoff-sdc`` reads each file into the timer with

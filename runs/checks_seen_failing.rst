@@ -139,3 +139,7 @@ None of the bad inputs is kept in the repository.
      - the release 2.0 RTL, and seven faults of the 2.1 RTL (``tests/faults``)
      - on release 2.0 every run fails on bits 2 and 3 (for example ``ERROR_ENABLE set:
        IRQ write of 00000004 reads back 00000000``); each fault fails one to five runs
+   * - mask layers (``make mask-layers``)
+     - release 2.0's GDS against a copy of it with one cell moved by 0.48 um
+     - ``placements: 586820 before, 586820 after, 2 that only one file has`` and
+       ``mask layers: the cell placements differ``, exit 1
