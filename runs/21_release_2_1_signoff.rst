@@ -29,9 +29,30 @@ Frozen check
    layer/Via4, layer/Metal5, layer/TopVia1, layer/TopMetal1: 0 changes
    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 60
 
-``make mask-layers`` compares release 2.0's GDS with this one layer by layer: the
-placements are equal, and the layers that differ are Metal1, Via1, Metal2, Via2, Metal3,
-Via3 and Metal4. Every other layer, the base layers among them, is equal.
+``make mask-layers`` (run in the working tree on the same DEF) compares release 2.0's GDS
+with this one: the cell placements are equal, and of the block's own wiring the layers
+that differ are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 (XOR area in um2
+below). Every other layer is equal; the base layers lie in the cells, which the frozen
+check and the placements show unchanged.
+
+.. code-block:: text
+
+   placements: 586820 before, 586820 after, 0 that only one file has
+   Metal1 8/0                     4.712
+   Metal2 10/0                  137.822
+   Via1 19/0                      1.852
+   Via2 29/0                      8.751
+   Metal3 30/0                  920.755
+   Metal3 pin 30/2                0.000
+   Metal3 label 30/25             0.000
+   Via3 49/0                      4.043
+   Metal4 50/0                  702.862
+   Metal4 pin 50/2                0.000
+   Metal4 label 50/25             0.000
+   Via4 66/0                      0.000
+   Metal5 67/0                    0.000
+   TopMetal1 126/0                0.000
+   layers that differ: Metal1 8/0, Metal2 10/0, Via1 19/0, Via2 29/0, Metal3 30/0, Via3 49/0, Metal4 50/0
 
 Spares used
 -----------
