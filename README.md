@@ -185,6 +185,11 @@ Open:
 * The setup arcs of the AHB-Lite address-phase inputs grew by up to 1.17 ns in release
   2.1, since the IRQ read decode passes through spares 200 um away; they meet their
   budget with more than 6.5 ns to spare.
+* The clock pin slew at the typical corner reads 141.4 ps against sign-off's 150 ps at
+  release 2.1's synchronizer, whose `hclk` leaf now runs 757 um into the deconvolution
+  channel (34.3 ps worst in release 2.0). A later change on that leaf has little room.
+* Crosstalk on the 60 changed nets, the crossing's first stage among them, was not
+  analysed; sign-off has no noise check (review row ER6 kept that wire short).
 * Two spare flops of the north_deconvolution cluster have their output pins covered by
   release 2.0's wiring and cannot be used by a metal-only change. Spares left in each
   cluster (inv_2, nand2_1, nor2_1, mux2_1, flops): deconvolution_2 7, 7, 5, 4, 4;
