@@ -112,7 +112,8 @@ Closed:
 * Spare cells: 704 in 22 clusters over every slice and band, inputs tied, kept through
   repair (Integration notes, section Spare cells).
 * A whole sign-off run from a clean checkout: SIGNOFF PASS, 31 checks, and every project
-  check passed (run 21, commit `7a35cb8`); the release run on commit `739d195` (run 22).
+  check passed (run 21, commit `7a35cb8`); the release run on commit `739d195`: SIGNOFF
+  PASS, 32 checks (run 22).
 * CI (`.ci/run` in a clean clone of `ccb0783` with an empty `HOME`): 16 passed, 0 failed.
   The later commits change documents and records only.
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
@@ -143,6 +144,10 @@ Open:
 * Known weaknesses of the exponent rules (Arithmetic, section Error budget): a kernel with
   a zero quadrant gives a blank image, and a very light quadrant or a sharply falling
   ratio maximum costs precision.
+* At a release only the locked bench counts for mutants, and it never sets ERROR_ENABLE,
+  so run 22's draw has a sixth survivor, `u_ahb.u_error_sync.q` stuck at 1. The error
+  interrupt bench catches it in all five runs (run 22 record), and it counts in every
+  other sign-off run, where it was caught (run 21).
 * Five mutants survive. Two remove the asynchronous clear of a register that the first
   clock edge of reset clears anyway (`valid_a` of convolution lane 4, the sequencer's
   `issue_group`); the reset run checks every port between clock edges and neither can be
@@ -210,7 +215,7 @@ on its layout: no marker in 862 rules), run 21 (in a clean checkout of `7a35cb8`
 signoff` with `--record`, which builds release 2.0's layout from `ef2e364`, makes the
 change and the hand-off views and runs the whole sign-off and every project check:
 SIGNOFF PASS, 31 checks) and run 22 (the same checkout at `739d195`: `signoff run
-signoff/cire.toml --release`). Records: `runs/19_metal_change_trial.rst`,
+signoff/cire.toml --release`: SIGNOFF PASS, 32 checks). Records: `runs/19_metal_change_trial.rst`,
 `runs/20_extra_rules.rst`, `runs/21_release_2_1_signoff.rst`, `runs/22_release.rst`.
 
 What a chip team and the firmware change between 2.0 and 2.1 is in the Integration notes,
