@@ -389,6 +389,47 @@ set_routing_layers -signal Metal2-Metal4
 global_route -congestion_iterations 100 -verbose
 detailed_route {*}$::env(CIRE_ROUTE_OPTIONS) -output_drc $build_dir/metal_change_drc.rpt -verbose 1
 
+# RECORD
+# Each spare with its place and the routed length of the net on each of its pins
+proc routed_um {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  return [expr {[$wire getLength] / double($::dbu)}]
+}
+
+set out [open $build_dir/metal_change.tsv w]
+puts $out "role\tspare\tcell\tx_um\ty_um\tpins"
+foreach cell $cells {
+  lassign $cell role master anchors pins
+  set inst [dict get $chosen $role]
+  lassign [centre $inst] x y
+  set wiring {}
+  foreach {pin ref} $pins {
+    set net [[$inst findITerm $pin] getNet]
+    lappend wiring [format "%s=%s(%.1f um)" $pin [$net getName] [routed_um $net]]
+  }
+  puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%s" $role [$inst getName] $master \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [join $wiring " "]]
+}
+close $out
+set out [open $build_dir/metal_change_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $out $name
+}
+close $out
+set out [open $build_dir/metal_change_lengths.tsv w]
+puts $out "net\tpins\tlength_um"
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  puts $out [format "%s\t%d\t%.1f" $name [llength [$net getITerms]] [routed_um $net]]
+}
+close $out
+foreach line $report {
+  puts "metal change: $line"
+}
+
 # The held wiring goes before the routed nets are written, since the splice takes only the
 # changed nets and some held shapes cannot be written as special paths.
 foreach net [$block getNets] {
@@ -399,22 +440,3 @@ foreach net [$block getNets] {
 }
 write_def $build_dir/metal_change_routed.def
 
-# RECORD
-set out [open $build_dir/metal_change.tsv w]
-puts $out "role\tspare\tcell\tx_um\ty_um"
-foreach cell $cells {
-  set role [lindex $cell 0]
-  set inst [dict get $chosen $role]
-  lassign [centre $inst] x y
-  puts $out [format "%s\t%s\t%s\t%.2f\t%.2f" $role [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-close $out
-set out [open $build_dir/metal_change_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  puts $out $name
-}
-close $out
-foreach line $report {
-  puts "metal change: $line"
-}
