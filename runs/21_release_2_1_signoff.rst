@@ -57,7 +57,8 @@ check and the placements show unchanged.
 Spares used
 -----------
 
-From ``build/metal/metal_change.tsv``. The clusters are ``deconvolution_2`` (the OR of the
+From ``build/metal/metal_change.tsv``, written by the change script as committed after this
+run (the same DEF, with the wire lengths added to its record). The clusters are ``deconvolution_2`` (the OR of the
 STATUS bits, beside them), ``deconvolution_3`` (the crossing's three flops) and
 ``north_deconvolution`` (the IRQ logic, beside the AHB-Lite slave).
 
