@@ -115,7 +115,8 @@ Closed:
   check passed (run 21, commit `7a35cb8`); the release run on commit `739d195`: SIGNOFF
   PASS, 32 checks (run 22).
 * CI (`.ci/run` in a clean clone of `ccb0783` with an empty `HOME`): 16 passed, 0 failed.
-  The later commits change documents and records only.
+  The later commits change documents, run records, the picture and the change script's
+  own record of lengths (its DEF is unchanged).
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
   CI.
 * The project's own checks (floorplan, flow gate, clock, scan enable timing, utilization,
