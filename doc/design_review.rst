@@ -10,7 +10,10 @@ interrupt of release 2.1 (Interface, section IRQ bits, and the crossing in the
 Specification) and of the plan to make it with spare cells, read against the
 requirements before the RTL was written. Rows GC1 to GC8 come from a review of the clock gates of
 release 2.0 (Specification, section Clock gates) against the requirements, made before
-the gated RTL was laid out, on a clock-tree-stage database of it. Every fix is in the
+the gated RTL was laid out, on a clock-tree-stage database of it. Rows D1 to D4 come
+from a review of the four-lane level ``cire4`` (Specification, sections Units at four
+lanes and Four-lane level ``cire4``) against the requirements and the eight-lane project
+as built, made before the four-lane RTL was written. Every fix is in the
 specification, and no requirement was eased. The last
 column names the testbench run (``+test=...``) or the flow check that covers the row.
 
@@ -107,8 +110,8 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - With the image link held and CLOSE refused, a strong pixel wraps past ``2^32``.
      - minor
      - Saturating add with a sticky status flag.
-     - the model's frame saturation check, and ``frame_saturation``, a 67-million-cycle
-       run outside the sign-off bench
+     - the model's frame saturation check, and ``frame_saturation``, a run of 67 million
+       cycles in ``cire`` and 134 million in ``cire4``, outside the sign-off bench
    * - R13
      - The plan tied a ``B_DLY`` pin that the single-port macro does not have.
      - minor
@@ -375,3 +378,56 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - none
      - None needed. With the enable at 0 the new terms are 0 at ``irq`` and at read bits 2 and 3.
      - ``make bench-lockstep`` against release 2.0 (12 runs, ports equal); the locked bench on the RTL and on the final netlist (sign-off ``bench``, ``gatesim``)
+   * - D1
+     - The testbench instantiates ``cire``, so a run for ``cire4`` tests eight lanes and
+       passes the goals of ``cire4``. With ``cire4`` as dut, the settle wait of 1,200 cycles ends
+       before the last back-to-back event leaves the event double buffer (up to 2,048
+       cycles), so that event lands in the next frame and workload frame 0 closes with 3
+       of 4 events. The CLOSE-to-swap wait, the pass bound at ``K`` = 15 (117,160 against
+       about 231,100) and the frame saturation watchdog (80 million against 134 million
+       cycles) fail too.
+     - serious
+     - One testbench source for both levels, its dut chosen by the level's design
+       description. Every lane-dependent bound follows the lanes read from ID[7:0]:
+       8,192/lanes + 176 cycles for the settle and swap waits, 937,280/lanes for the
+       pass, and a scaled watchdog. Interface gives the event period as 8,192/LANES and
+       the CLOSE-to-swap bound as 8,192/LANES + 76 cycles.
+     - every run of the testbench on ``cire4`` and on ``cire``; the runs on ``cire`` must
+       print release 2.1's figures (``FIGURE event_cycles`` 1,024, ``FIGURE pass_cycles``
+       115,472)
+   * - D2
+     - The rasterizer lane holds eight column words (columns ``LANE + 8i``), so at four
+       lanes words 4 to 7 reach no lane and the second lane pass uses the first half's
+       columns. The post unit captures eight lane accumulators at once, so the second
+       half's first tap clears the first half and four pixels of every group reach the
+       divider as 0.
+     - serious
+     - The rasterizer lane (16 column words, a half bit on the group broadcast), the
+       accumulation control, the window half select at the top, the post unit (a
+       capture for each half group) and the RL sequencer are generalised for LANES in
+       {4, 8}.
+     - the model's cases run on ``cire4``, every result beat compared with the model's,
+       with a column table whose 64 words are all distinct
+   * - D3
+     - Release 2.1 is release 2.0's layout with a metal change, proved register by
+       register against the RTL. A generalisation that is equal at the ports but adds a
+       half bit, widens a counter or adds a register at LANES = 8 leaves registers
+       unpaired, so the RTL and equivalence checks of ``cire`` and the metal equivalence
+       fail or stay undecided.
+     - serious
+     - The four-lane logic sits in ``LANES == 4`` generate branches, so LANES = 8
+       elaborates exactly release 2.1's registers and logic with their names.
+     - before the layout work of ``cire4``: the whole sign-off of ``cire`` at the new RTL,
+       which must give SIGNOFF PASS on release 2.1's layout, ``make metal-equivalence``,
+       and ``make bench-lockstep`` against release 2.1's RTL (every output port compared
+       every cycle, on the main testbench and the error interrupt testbench)
+   * - D4
+     - The macros take 1.829 mm2 and about 70,000 cells 1.10 mm2, so at 61% and 1.4:1
+       the core is about 2.59 x 1.85 mm. Two-high macro columns (1,569 um with halos) on
+       ``cire``'s 240 um south band reach about 1,830 um and leave six rows for the north
+       band, which needs about 85 um.
+     - moderate
+     - The band heights and the macro arrangement of ``cire4`` are derived in the
+       Specification before its outline is frozen, with the height sum shown to close.
+     - the floorplan check (``make check-floorplan``) and the utilization script on the
+       ``cire4`` floorplan, and the placed cell density of each band

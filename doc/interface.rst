@@ -2,8 +2,12 @@ Interface
 =========
 
 This note gives what is seen at the ports and registers of ``cire``, fully enough to
-build a testbench from. The arithmetic that produces the image is in the specification
-(section Arithmetic). Numbers are decimal unless written as hexadecimal (``0x``).
+build a testbench from. The four-lane level ``cire4`` has the same ports and registers
+and behaves the same apart from the lane count in ID and the timing that follows from it.
+Where a figure depends on the lane count, it is given in terms of LANES (8 in ``cire``, 4
+in ``cire4``) with the value for each level. The arithmetic that produces the image is in
+the specification (section Arithmetic), and no number in it depends on the lane count.
+Numbers are decimal unless written as hexadecimal (``0x``).
 
 Ports
 -----
@@ -203,8 +207,9 @@ ignored.
    * - ``0x000``
      - ID
      - RO
-     - ``0x4349_0108``
-     - ``[7:0]`` lane count (LANES), ``[15:8]`` version 1, ``[31:16]`` ``0x4349``
+     - ``0x4349_0108`` (``cire``), ``0x4349_0104`` (``cire4``)
+     - ``[7:0]`` lane count (LANES: 8 in ``cire``, 4 in ``cire4``), ``[15:8]`` version 1,
+       ``[31:16]`` ``0x4349``
    * - ``0x004``
      - CONTROL
      - WO
@@ -412,16 +417,18 @@ An accepted CLOSE does the following:
    The result's header carries the new value, so the first frame is number 1.
 #. The event being rasterized, if any, completes into the closing frame. Every later event
    goes into the other frame, which becomes the counting frame. COUNTING_B changes at
-   this swap, at most 1,100 ``clk_core`` cycles after the CLOSE reaches the core, and
-   FRAME_EVENTS, FRAME_SUM and FRAME_MAX take the closed frame's figures then.
+   this swap, at most 8,192/LANES + 76 ``clk_core`` cycles after the CLOSE reaches the
+   core (1,100 in ``cire``, 2,124 in ``cire4``), and FRAME_EVENTS, FRAME_SUM and
+   FRAME_MAX take the closed frame's figures then.
 #. The kernel sums are formed from the ``K`` x ``K`` taps then in the kernel RAM.
 #. The closed frame is deconvolved for the latched iteration count, then cleared.
 #. The result is sent on the image link. When its last beat is taken, RESULT_COUNT and
    SAT_COUNT update and the IRQ pending bit sets.
 #. ENGINE_BUSY falls once the result is sent and the clear has finished.
 
-Counting never stops for a deconvolution. An event is rasterized in 1,024 cycles, and
-events with ``evt_valid`` always high are taken every 1,024 cycles.
+Counting never stops for a deconvolution. An event is rasterized in 8,192/LANES cycles,
+and events with ``evt_valid`` always high are taken every 8,192/LANES cycles: 1,024 in
+``cire`` and 2,048 in ``cire4``.
 
 Where requests meet
 -------------------

@@ -5,7 +5,9 @@ Compton image reconstruction engine
 row of rasterizer lanes backprojects each cone into an accumulated frame. When the host
 closes the frame, a Richardson-Lucy loop deconvolves it with a point-spread kernel while
 counting goes on in the other frame, and the result leaves on the image link. The block
-runs at 125 MHz on IHP SG13G2, flat, as one level with 13 single-port SRAMs.
+runs at 125 MHz on IHP SG13G2, flat, with 13 single-port SRAMs. The same RTL is built as
+two levels: ``cire`` with eight lanes (release 2.1), and ``cire4`` with four lanes on
+its own outline for a lower-cost camera (section Four-lane level ``cire4``).
 
 What is seen at the ports and registers is given in the Interface part of this
 specification, and every number the engine computes in the Arithmetic part. This part
@@ -21,9 +23,10 @@ refusals, and section Where requests meet gives every outcome where two requests
 
 * The event input takes one cone per beat, unpacks it and forms the reciprocal of the
   width with a small sequential divider while the previous event is rasterized.
-* The lanes visit the 512 groups of the counting frame in order. Lane ``l`` handles pixel
-  ``8g + l`` of group ``g`` and adds its Gaussian weight into the frame by
-  read-modify-write.
+* The lanes visit the 512 groups of the counting frame in order. With eight lanes, lane
+  ``l`` handles pixel ``8g + l`` of group ``g`` and adds its Gaussian weight into the frame
+  by read-modify-write. With four lanes a group takes two lane passes, and lane ``l``
+  handles pixel ``8g + l`` in the first and ``8g + 4 + l`` in the second.
 * At CLOSE the sequencer latches ``K`` and the iteration count, scans the ``K`` x ``K``
   taps for the kernel sums, runs the iterations, clears the closed frame as a step of its
   own and hands the estimate to the image output.
@@ -37,6 +40,7 @@ Units
 unit                  module                          function
 ====================  ==============================  ==============================================
 top                   ``cire``                        instances, macros, clock gates, scan ports
+four-lane top         ``cire4``                       ``cire`` at LANES = 4, no logic of its own
 event input           ``cire_evt_in``                 skid buffer, field unpack, reciprocal of the
                                                       width, event double buffer
 angle tables          ``cire_angle_tables``           shared row table, column entries in each lane
@@ -64,10 +68,55 @@ cell wrappers         ``cire_clock_gate``,            ``sg13g2_slgcp_1``, two-fl
                       ``cire_reset_sync``
 ====================  ==============================  ==============================================
 
-LANES is a parameter of the top. The plan allows 4 and 8, the divisors of the
-eight-pixel bank width within the accepted range, and we build 8. The accumulation control
-and the sequencer are written for 8 lanes only and stop elaboration at any other value,
-so LANES = 4 is not available in this RTL.
+LANES is a parameter of the top and takes 4 or 8, the divisors of the eight-pixel bank
+width within the accepted range. Any other value stops elaboration. ``cire`` is built at
+8 and ``cire4`` at 4.
+
+Units at four lanes
+~~~~~~~~~~~~~~~~~~~
+
+With four lanes a group of eight pixels takes two lane passes, the first half (pixels
+``8g`` to ``8g + 3``) and then the second half (``8g + 4`` to ``8g + 7``). This holds in the
+accumulation and in both Richardson-Lucy passes. The units below change. The event input,
+the row table, the convolution lanes, the bank rotator itself, the image output, the
+AHB-Lite slave, the bridge and the registers are the same at both lane counts, and ID[7:0]
+reads LANES.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - at four lanes
+   * - rasterizer lane
+     - The column table holds 16 words instead of 8. Lane ``l`` holds columns ``l + 4j``
+       (``j`` = 0 to 15) and takes a COL write whose index has bits [1:0] equal to ``l``.
+       The group broadcast carries a half bit, which selects the column word together with
+       the group column.
+   * - accumulation control
+     - Each group is visited twice. The first half lies in frame banks 0 and 1 and the
+       second half in banks 2 and 3, so each half group has its own two banks, with reads
+       on even cycles and writes on odd ones as at eight lanes. The frame sum and maximum
+       take both halves.
+   * - window half select (top)
+     - The rotator still delivers eight consecutive pixels. Convolution lane ``l`` takes
+       pixel ``l`` of the window in the first half's pass and pixel ``4 + l`` in the second.
+   * - post unit
+     - The accumulators of the four convolution lanes are captured once for each half
+       group, before the next half's first tap clears them, so every pixel of a group reaches the divider in pass
+       one and the estimate product in pass two.
+   * - RL sequencer
+     - Every output group is walked twice, once for each half, with the same tap order
+       and window offsets, and the half select is set for each. The window reads still use three work banks, so one
+       is free in every cycle, and the write queue and the stalls work as at eight lanes.
+
+The divider and the post unit are shared by all lanes and keep their rate. A finished
+group reaches them half as often, so their duty halves.
+
+The four-lane logic sits in ``LANES == 4`` generate branches, so that LANES = 8
+elaborates exactly the registers and logic of release 2.1 with their names. The proofs
+that pair release 2.1's layout and its metal change with the RTL register by register
+depend on that (Design review, row D3).
 
 Memories
 --------
@@ -123,15 +172,29 @@ Pipelines and throughput
 ------------------------
 
 A group's read and its write share the single-port frame banks, so reads go on even
-cycles and writes on odd ones. An event takes 1,024 cycles at eight lanes (8,192/LANES).
-Events go back to back, because the next event reads a group 1,024 cycles after its
-write. Each multiplier has two stages, and a rasterizer lane is about twelve stages deep.
-The row term ``sin(el) a_y`` is formed once per row for all lanes.
+cycles and writes on odd ones. An event takes 8,192/LANES cycles (table below). Events go
+back to back, because the next event reads a group 8,192/LANES cycles after its write.
+Each multiplier has two stages, and a rasterizer lane is about twelve stages deep. The
+row term ``sin(el) a_y`` is formed once per row for all lanes.
 
 A deconvolution pass walks the 512 output groups and applies ``K`` x ``K`` taps to each at
-one tap per cycle in every lane, so a pass takes ``512 K^2`` cycles plus the pipeline fill
-at eight lanes. With ``K`` = 15 that is 115,200 cycles plus a fill of a few tens of cycles
-(estimate). At four lanes a group takes two lane passes and every figure doubles.
+one tap per cycle in every lane. With eight lanes a pass takes ``512 K^2`` cycles plus the
+pipeline fill, and with four lanes, where each group takes two lane passes,
+``1,024 K^2`` plus the fill.
+
+=========================================  ======================  ======================
+figure                                     ``cire`` (8 lanes)      ``cire4`` (4 lanes)
+=========================================  ======================  ======================
+event period                               1,024 cycles            2,048 cycles
+pass at ``K`` = 15                         115,200 cycles + fill   230,400 cycles + fill
+one iteration at ``K`` = 15 (two passes)   about 232,000 cycles,   about 462,000 cycles,
+                                           1.86 ms                 3.70 ms
+=========================================  ======================  ======================
+
+The testbench measures a pass at ``K`` = 15 as 115,472 cycles on release 2.1
+(``FIGURE pass_cycles``), and at four lanes we expect about 231,100 (estimate). The
+locked limits of ``cire4`` hold the pass figure times the lanes to 937,280, which is
+116,000 cycles at eight lanes with 1% over.
 
 * Pass one applies tap ``(i, j)`` at window offset ``(c - i, c - j)`` and sends each
   finished group through the divider.
@@ -141,8 +204,8 @@ at eight lanes. With ``K`` = 15 that is 115,200 cycles plus a fill of a few tens
 * For the smallest kernels the free bank slots, the divider or the queue can run out,
   and the sequencer then stalls the tap stream. Those passes are slower per tap but give
   the same result.
-* A result with ``N`` iterations at ``K`` = 15 takes about ``N`` x 232,000 cycles
-  (1.86 ms each), then at least 1,025 cycles on the image link.
+* A result with ``N`` iterations takes ``N`` times the iteration in the table above,
+  then at least 1,025 cycles on the image link.
 
 Clocks, modes and resets
 ------------------------
@@ -185,6 +248,9 @@ have 81 signal pins, so 162 stuck-at faults. None of them can be reached by a sc
 of the chains, since every one of the cells either feeds only the five flops or meets
 their outputs in the gate that it drives. A sequential pattern that sets the flops
 through the bus could reach some of them; no ATPG was run to count those.
+
+``cire4`` is synthesized from the RTL, so in it these five flops are ordinary scan flops
+in the chains, like every other flop of their clock, and no capture needs a mask for them.
 
 Clock gates
 ~~~~~~~~~~~
@@ -254,6 +320,12 @@ Gated registers keep their asynchronous clear, which does not depend on the cloc
        a result for slot ``s`` and pixel ``p``
      - pixel ``p`` of slot ``s``, 16 flops
 
+The table gives ``cire``. ``cire4`` has four rasterizer lane gates, four convolution lane
+gates and 128 Gaussian word gates. Its lanes hold 16 column words each, so it keeps 64
+column word gates, and the gate of word ``j`` in lane ``l`` opens on a table write with
+select 1, index bits [1:0] equal to ``l`` and bits [5:2] equal to ``j``. The flop counts
+behind the gates of ``cire4`` follow from its first synthesis.
+
 The table writes come from the registered copy of the table bus in the angle tables, so
 an enable is decoded from registers and a gated word loads the registered data on the
 edge after the write. A table word is written only at setup, while no event is
@@ -314,14 +386,16 @@ and is 20 ``clk_core`` cycles. What each reset alone does at the ports is given 
 Clock tree
 ~~~~~~~~~~
 
-The tree as built differs from the clock plan in the Floorplan part. ``clk_core`` enters
-at the southwest corner and runs east along the south band through a large buffer at the
-port and a second one at the core middle, whose net splits to a tap buffer at the foot of
-each channel. Balance buffers follow a tap where its spine's sinks come early. Above each
-tap the tree builder's own tree carries the clock up the channel and out into the bands.
-There is no designed Metal4 spine, and the 448 clock gates hang from that tree among the
-registers. The plan's nine trunk stages come down to three designed stages and a tree of
-7 to 11 cells. The Design review covers this structure in rows CT1 to CT8 and GC1 to GC8.
+This is the tree of ``cire``, and ``cire4`` has its own (section Four-lane level
+``cire4``). The tree as built differs from the clock plan in the Floorplan part.
+``clk_core`` enters at the southwest corner and runs east along the south band through a
+large buffer at the port and a second one at the core middle, whose net splits to a tap
+buffer at the foot of each channel. Balance buffers follow a tap where its spine's sinks
+come early. Above each tap the tree builder's own tree carries the clock up the channel
+and out into the bands. There is no designed Metal4 spine, and the 448 clock gates hang
+from that tree among the registers. The plan's nine trunk stages come down to three
+designed stages and a tree of 7 to 11 cells. The Design review covers this structure in
+rows CT1 to CT8 and GC1 to GC8.
 
 Every figure in this section was measured on the release 2.0 layout (run 17) with the
 slow-corner hand-off parasitics, which are extracted with the kit's rules as sign-off
@@ -543,6 +617,9 @@ the cross-clock hold exceptions rest on that rule (Design review, row CT1).
 Floorplan
 ---------
 
+This is the floorplan of ``cire``, and ``cire4`` has its own (section Four-lane level
+``cire4``).
+
 Metal5 is horizontal and signals may not use TopMetal1, so a signal crosses a macro only
 east to west on Metal5. We therefore turn the twelve 512x64 macros upright (191.34 um
 wide, 784.48 um tall, pins on a long side) and stand them in six columns of two. Each
@@ -630,6 +707,10 @@ reserved tracks open.
 
 Sizes and margins
 -----------------
+
+The counts, the outline and the columns below are those of ``cire``, and section
+Four-lane level ``cire4`` gives the derivative's size. The SRAM paths, the accumulator
+width and the track counts hold for both levels.
 
 The plan's estimates stand beside the synthesized counts of release 1.1 (run 01) and
 release 2.0 (run 17), all at LANES = 8. The synthesis report counts every cell, buffers
@@ -722,6 +803,49 @@ track sit 25 nm off the rail centre so that the strap encloses Via4. Over four r
 (36 tracks) nine tracks are reserved, three straps take nine and 18 are left for signals.
 Over the macros a strap per 5.62 um stripe pitch leaves about half of Metal5.
 
+Four-lane level ``cire4``
+-------------------------
+
+A lower-cost camera takes the block with four lanes, which the requirements accept
+because four lanes take over a third off the instances. ``cire4`` is a second level of
+this repository, built from the same RTL. ``cire`` stays as release 2.1 and can still be
+built.
+
+* The top module ``cire4`` instantiates ``cire`` with LANES = 4 and holds no logic of its
+  own. Its GDS structure, LEF macro, Liberty cell and netlist carry that name, so they
+  cannot be mistaken for the eight-lane block's. The testbench sets no parameter, so the
+  lane count is the top's own.
+* The function is that of release 2.1, the error interrupt included, and ID[7:0] reads
+  4 (Interface, section Register map).
+* Ports, prefixes (``evt_``, ``img_``, ``ahb_``, ``scan_``), clocks, modes, resets and the
+  13 macros are those of ``cire``. The pins stay on the same edges and in the same order,
+  and ``clk_core`` enters at the southwest corner.
+* Scan is full, in 16 chains split by clock as in ``cire``. The five flops that release
+  2.1 added in the metal layers are ordinary scan flops here.
+* The four-lane units are given in section Units at four lanes, and the throughput in
+  section Pipelines and throughput.
+
+``cire4`` has its own sign-off configuration and locked limits. Clocks, uncertainties,
+port budgets and the IR-drop limit are those of ``cire``. The event figure times the lanes
+is held to 8,192 and the pass figure times the lanes to 937,280, and the planned size is
+140,000 cells. The outline joins the limits at the derivative's RTL freeze.
+
+**Size.** We estimate about 70,000 instances, since four lanes take over a third off the
+eight-lane block. The locked planned size is 140,000 cells, and the first synthesis of
+``cire4`` settles the count.
+
+Floorplan of ``cire4``
+~~~~~~~~~~~~~~~~~~~~~~
+
+This part will give the band heights, the macro arrangement and the outline of ``cire4``,
+derived from its first synthesis at 61% starting utilization and 1.4:1.
+
+Clock tree of ``cire4``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+This part will give the clock tree of ``cire4`` on its own die, with its stages, insertion
+delay and skew against the requirements.
+
 Verification
 ------------
 
@@ -732,11 +856,26 @@ testbench is written from this specification by someone other than the RTL's aut
 is self-checking, compares every image beat with the model and keeps its test inputs in
 ``tests/cases/``.
 
+The model has no lane count. It computes the weights of an event, the frame adds, both
+convolutions, the divisions and the maxima over the whole 64x64 image, as arrays or pixel
+by pixel, and knows no groups, lanes or cycles. Nor does the lane count change any value
+in the RTL: at four lanes as at eight every pixel takes the same adds in the same event
+order and the same taps in the same tap order, the 40-bit sums are exact, and a saturating
+add of non-negative weights reaches the same value in any order. The cases hold events,
+tables, kernels and expected beats but no cycle counts, so they are the same for both
+levels, and every case runs on ``cire`` and on ``cire4``.
+
+One testbench source serves both levels, and its dut is chosen by the level's design
+description. Every bound that depends on the lanes follows the lane count read from
+ID[7:0]: the settle and CLOSE-to-swap waits (8,192/lanes + 176 cycles), the pass bound at
+``K`` = 15 (937,280/lanes) and the frame saturation watchdog.
+
 The testbench cases are:
 
 * a sustained workload with ``evt_valid`` always high, which prints ``FIGURE event_cycles``
   (mean cycles between accepted events) and ``FIGURE lanes`` (read from ID) and gives the
   activity for power
+* a pass at ``K`` = 15, which prints ``FIGURE pass_cycles``
 * random ``img_ready`` back-pressure, every beat checked once and in order
 * AHB reads with wait states, back-to-back transfers, IDLE and BUSY, and every ERROR
   case of Interface, section AHB-Lite slave
@@ -768,13 +907,14 @@ Mutants run from the first landing whose testbench passes, and coverage from RTL
 on. The bars are 26 of 30 mutants over all modules, 14 of 20 in control logic, and 90% of
 lines and branches. Survivors get better tests.
 
-Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for the level
-``cire`` with the locked limits. It runs the testbench on the RTL and netlists, coverage,
-mutants, equivalence, crossings, timing in every mode at the slow and fast corners with
-extracted parasitics and 5% OCV, the layout checks, static IR drop, DRC and LVS. The
-limits hold the product of ``event_cycles`` and ``lanes`` to 8,192 at most. The design is
-signed off when one run from a clean checkout gives SIGNOFF PASS and our scripts pass.
-Until then every miss stands in ``tb/pending`` with its figure.
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for the levels
+``cire`` and ``cire4``, each with its own locked limits. It runs the testbench on the RTL
+and netlists, coverage, mutants, equivalence, crossings, timing in every mode at the slow
+and fast corners with extracted parasitics and 5% OCV, the layout checks, static IR drop,
+DRC and LVS. The limits of both levels hold the product of ``event_cycles`` and ``lanes``
+to 8,192 at most. The design is signed off when one run from a clean checkout gives
+SIGNOFF PASS at every level and our scripts pass. Until then every miss stands in
+``tb/pending`` with its figure.
 
 Figures in this part that rest on the kit's SRAM Liberty are estimates. That model gives
 no power on its data outputs, and its fast corner is at -55 C against the cells' -40 C.
