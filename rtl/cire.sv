@@ -216,6 +216,7 @@ module cire #(
 
   logic        grp_valid;
   logic [8:0]  grp_index;
+  logic        grp_half;
   logic        grp_first;
 
   logic        lane_tbl_we;
@@ -280,7 +281,8 @@ module cire #(
   // RASTERIZER LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     cire_raster_lane #(
-      .LANE (l)
+      .LANES (LANES),
+      .LANE  (l)
     ) u_lane (
       .clk        (clk_core),
       .rst_n      (core_rst_sync_n),
@@ -291,6 +293,7 @@ module cire #(
       .tbl_data   (lane_tbl_data),
       .grp_valid  (grp_valid),
       .grp_col    (grp_index[2:0]),
+      .grp_half   (grp_half),
       .grp_first  (grp_first),
       .evt_axis_x (evt_axis_x),
       .evt_axis_z (evt_axis_z),
@@ -312,6 +315,7 @@ module cire #(
     .evt_start     (evt_start),
     .grp_valid     (grp_valid),
     .grp_index     (grp_index),
+    .grp_half      (grp_half),
     .grp_first     (grp_first),
     .lane_weight   (lane_weight),
     .close_go      (close_go),
@@ -431,6 +435,11 @@ module cire #(
   logic [127:0]        rot_window;
   logic                lane_valid;
   logic                lane_first;
+  // Only four lanes read the half bit of the lane inputs.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                lane_half;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LANES*16-1:0] lane_window;
   logic [LANES*40-1:0] lane_acc;
 
   logic                rl_pass_two;
@@ -443,6 +452,7 @@ module cire #(
   logic                rl_clear_sat_count;
   logic                rl_capture;
   logic [1:0]          rl_capture_slot;
+  logic                rl_capture_half;
   logic [3:0]          rl_return_en;
   logic [3:0]          rl_return_upper;
   logic [511:0]        rl_slot_words;
@@ -500,6 +510,7 @@ module cire #(
     .rot_mask           (rot_mask),
     .lane_valid         (lane_valid),
     .lane_first         (lane_first),
+    .lane_half          (lane_half),
     .pass_two           (rl_pass_two),
     .ratio_shift        (rl_ratio_shift),
     .product_shift      (rl_product_shift),
@@ -510,6 +521,7 @@ module cire #(
     .clear_sat_count    (rl_clear_sat_count),
     .capture            (rl_capture),
     .capture_slot       (rl_capture_slot),
+    .capture_half       (rl_capture_half),
     .return_en          (rl_return_en),
     .return_upper       (rl_return_upper),
     .slot_words         (rl_slot_words),
@@ -587,6 +599,15 @@ module cire #(
     .window       (rot_window)
   );
 
+  // WINDOW HALF SELECT
+  // At four lanes the first half group takes the low four pixels of the rotated window and the
+  // second half group the high four.
+  if (LANES == 4) begin : g_window_half
+    assign lane_window = lane_half ? rot_window[127:64] : rot_window[63:0];
+  end else begin : g_window_whole
+    assign lane_window = rot_window;
+  end
+
   // CONVOLUTION LANES
   for (genvar l = 0; l < LANES; l++) begin : g_conv_lane
     cire_conv_lane u_conv_lane (
@@ -597,13 +618,15 @@ module cire #(
       .in_first (lane_first),
       .tap_load (rot_valid),
       .tap      (ker_ram_dout),
-      .pixel    (rot_window[16*l +: 16]),
+      .pixel    (lane_window[16*l +: 16]),
       .acc      (lane_acc[40*l +: 40])
     );
   end
 
   // POST UNIT
-  cire_post u_post (
+  cire_post #(
+    .LANES (LANES)
+  ) u_post (
     .clk                (clk_core),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
@@ -617,6 +640,7 @@ module cire #(
     .clear_sat_count    (rl_clear_sat_count),
     .capture            (rl_capture),
     .capture_slot       (rl_capture_slot),
+    .capture_half       (rl_capture_half),
     .lane_acc           (lane_acc),
     .frame_data         (frm_rd_data),
     .return_en          (rl_return_en),

@@ -13,6 +13,7 @@ module cire_accum #(
   // GROUP BROADCAST
   output logic                grp_valid,
   output logic [8:0]          grp_index,
+  output logic                grp_half,
   output logic                grp_first,
   input  logic [LANES*16-1:0] lane_weight,
 
@@ -59,8 +60,8 @@ module cire_accum #(
   localparam int DRAIN         = MAX_CYCLE - 1;
   localparam int TAG_STAGES    = MAX_CYCLE - 1;
 
-  if (LANES != 8) begin : g_lanes_check
-    $error("cire_accum supports LANES = 8 only");
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("cire_accum supports LANES = 4 or 8 only");
   end
 
   // SEQUENCE STATE
@@ -79,6 +80,8 @@ module cire_accum #(
   logic        start_now;
   logic        issue;
   logic        issue_frame;
+  logic        group_step;
+  logic        sequence_end;
 
   // GROUP TAGS
   logic [TAG_STAGES:0] tag_valid;
@@ -88,15 +91,18 @@ module cire_accum #(
   logic [8:0]  read_group;
   logic [8:0]  read_group_next;
   logic [8:0]  write_group;
+  logic        read_step;
 
   // READ-MODIFY-WRITE
   logic [LANES*16-1:0] weights;
   logic [255:0] old_pixels;
   logic [255:0] new_pixels;
+  logic [LANES*32-1:0] lane_pixels;
+  logic [LANES*32-1:0] lane_sums;
   logic [LANES*16-1:0] added;
   logic [LANES-1:0]    saturated;
   logic [LANES*16-1:0] added_q;
-  logic [17:0] half_sum [2];
+  logic [17:0] half_sum [LANES/4];
 
   // FRAME FIGURES
   logic [43:0] sum_a;
@@ -116,10 +122,14 @@ module cire_accum #(
   logic        write_b;
   logic        seq_a;
   logic        seq_b;
-  logic        access_a;
-  logic        access_b;
-  logic        we_a;
-  logic        we_b;
+  logic [3:0]  read_banks;
+  logic [3:0]  write_banks;
+  logic [3:0]  store_a;
+  logic [3:0]  store_b;
+  logic [3:0]  access_a;
+  logic [3:0]  access_b;
+  logic [3:0]  we_a;
+  logic [3:0]  we_b;
   logic [8:0]  addr_a;
   logic [8:0]  addr_b;
   logic [8:0]  seq_addr;
@@ -134,6 +144,11 @@ module cire_accum #(
   assign start_now   = boundary & evt_avail;
   assign issue       = slot & (running | start_now);
   assign issue_frame = counting_b ^ swap_now;
+
+  // At four lanes a group leaves twice, first half then second half, and the group index moves
+  // on after the second.
+  assign group_step   = (LANES == 8) | grp_half;
+  assign sequence_end = (LANES == 8) ? next_group == 9'd511 : !grp_half && grp_index == 9'd511;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,9 +171,11 @@ module cire_accum #(
         running    <= 1'b1;
         next_group <= 9'd1;
       end else if (slot && running) begin
-        grp_index  <= next_group;
-        next_group <= next_group + 9'd1;
-        if (next_group == 9'd511) begin
+        if (group_step) begin
+          grp_index  <= next_group;
+          next_group <= next_group + 9'd1;
+        end
+        if (sequence_end) begin
           running <= 1'b0;
         end
       end
@@ -221,7 +238,7 @@ module cire_accum #(
   end
 
   // Group addresses restart at each event's first group.
-  assign read_group_next = tag_first[READ_CYCLE-1] ? 9'd0 : read_group + 9'd1;
+  assign read_group_next = tag_first[READ_CYCLE-1] ? 9'd0 : read_group + 9'(read_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,6 +252,41 @@ module cire_accum #(
         write_group <= read_group;
       end
     end
+  end
+
+  // HALF GROUPS
+  // At four lanes each half group reads and writes only its own two banks, pixels 0 to 3 in
+  // banks 0 and 1 and pixels 4 to 7 in banks 2 and 3. Reads and writes still fall on opposite
+  // phases, so the two halves of a group never meet in a bank.
+  if (LANES == 4) begin : g_half
+    logic [DATA_CYCLE:1] tag_half;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grp_half <= 1'b0;
+        tag_half <= '0;
+      end else begin
+        if (start_now) begin
+          grp_half <= 1'b0;
+        end else if (slot && running) begin
+          grp_half <= ~grp_half;
+        end
+        tag_half <= {tag_half[DATA_CYCLE-1:1], grp_half};
+      end
+    end
+
+    assign read_step   = !tag_half[READ_CYCLE-1];
+    assign read_banks  = tag_half[READ_CYCLE-1] ? 4'b1100 : 4'b0011;
+    assign write_banks = tag_half[DATA_CYCLE] ? 4'b1100 : 4'b0011;
+    assign lane_pixels = tag_half[DATA_CYCLE] ? old_pixels[255:128] : old_pixels[127:0];
+    assign new_pixels  = {2{lane_sums}};
+  end else begin : g_whole
+    assign grp_half    = 1'b0;
+    assign read_step   = 1'b1;
+    assign read_banks  = 4'b1111;
+    assign write_banks = 4'b1111;
+    assign lane_pixels = old_pixels;
+    assign new_pixels  = lane_sums;
   end
 
   // SATURATING ADD
@@ -253,11 +305,11 @@ module cire_accum #(
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       logic [32:0] total;
-      total = {1'b0, old_pixels[32*j +: 32]} + {17'd0, weights[16*j +: 16]};
+      total = {1'b0, lane_pixels[32*j +: 32]} + {17'd0, weights[16*j +: 16]};
       saturated[j] = total[32];
-      new_pixels[32*j +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
+      lane_sums[32*j +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
       // Under saturation the amount added is 2^32 - 1 - old, below the weight.
-      added[16*j +: 16] = total[32] ? ~old_pixels[32*j +: 16] : weights[16*j +: 16];
+      added[16*j +: 16] = total[32] ? ~lane_pixels[32*j +: 16] : weights[16*j +: 16];
     end
   end
 
@@ -272,10 +324,12 @@ module cire_accum #(
   assign seq_b    = ~counting_b & (frm_rd_en | frm_clr_en);
   assign seq_addr = frm_clr_en ? frm_clr_addr : frm_rd_addr;
 
-  assign access_a = clearing | read_a | write_a | seq_a;
-  assign access_b = clearing | read_b | write_b | seq_b;
-  assign we_a     = clearing | write_a | (seq_a & frm_clr_en);
-  assign we_b     = clearing | write_b | (seq_b & frm_clr_en);
+  assign store_a  = {4{write_a}} & write_banks;
+  assign store_b  = {4{write_b}} & write_banks;
+  assign access_a = {4{clearing | seq_a}} | ({4{read_a}} & read_banks) | store_a;
+  assign access_b = {4{clearing | seq_b}} | ({4{read_b}} & read_banks) | store_b;
+  assign we_a     = {4{clearing | (seq_a & frm_clr_en)}} | store_a;
+  assign we_b     = {4{clearing | (seq_b & frm_clr_en)}} | store_b;
 
   always_comb begin
     if (clearing) begin
@@ -315,14 +369,14 @@ module cire_accum #(
 
     cire_clock_gate u_gate_a (
       .clk         (clk),
-      .enable      (access_a | ce_a),
+      .enable      (access_a[k] | ce_a),
       .test_enable (scan_en),
       .gclk        (gclk_a)
     );
 
     cire_clock_gate u_gate_b (
       .clk         (clk),
-      .enable      (access_b | ce_b),
+      .enable      (access_b[k] | ce_b),
       .test_enable (scan_en),
       .gclk        (gclk_b)
     );
@@ -333,8 +387,8 @@ module cire_accum #(
         we_a_q   <= 1'b0;
         addr_a_q <= '0;
       end else begin
-        ce_a     <= access_a;
-        we_a_q   <= we_a;
+        ce_a     <= access_a[k];
+        we_a_q   <= we_a[k];
         addr_a_q <= addr_a;
       end
     end
@@ -345,19 +399,19 @@ module cire_accum #(
         we_b_q   <= 1'b0;
         addr_b_q <= '0;
       end else begin
-        ce_b     <= access_b;
-        we_b_q   <= we_b;
+        ce_b     <= access_b[k];
+        we_b_q   <= we_b[k];
         addr_b_q <= addr_b;
       end
     end
 
     // Write data registers sit at the macro pins and have no reset.
     always_ff @(posedge gclk_a) begin
-      din_a <= write_a ? new_pixels[64*k +: 64] : 64'd0;
+      din_a <= store_a[k] ? new_pixels[64*k +: 64] : 64'd0;
     end
 
     always_ff @(posedge gclk_b) begin
-      din_b <= write_b ? new_pixels[64*k +: 64] : 64'd0;
+      din_b <= store_b[k] ? new_pixels[64*k +: 64] : 64'd0;
     end
 
     assign frame_a_ce[k]           = ce_a;
@@ -377,18 +431,26 @@ module cire_accum #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       added_q     <= '0;
-      half_sum[0] <= '0;
-      half_sum[1] <= '0;
+      for (int h = 0; h < LANES / 4; h++) begin
+        half_sum[h] <= '0;
+      end
       frame_sat   <= 1'b0;
     end else begin
       added_q     <= added;
-      half_sum[0] <= 18'(added_q[15:0]) + 18'(added_q[31:16]) + 18'(added_q[47:32]) + 18'(added_q[63:48]);
-      half_sum[1] <= 18'(added_q[79:64]) + 18'(added_q[95:80]) + 18'(added_q[111:96]) + 18'(added_q[127:112]);
+      for (int h = 0; h < LANES / 4; h++) begin
+        half_sum[h] <= 18'(added_q[64*h +: 16]) + 18'(added_q[64*h+16 +: 16]) + 18'(added_q[64*h+32 +: 16])
+                     + 18'(added_q[64*h+48 +: 16]);
+      end
       frame_sat   <= tag_valid[DATA_CYCLE] & (saturated != '0);
     end
   end
 
-  assign sum_update = (tag_frame[SUM_CYCLE-1] ? sum_b : sum_a) + 44'(half_sum[0]) + 44'(half_sum[1]);
+  always_comb begin
+    sum_update = tag_frame[SUM_CYCLE-1] ? sum_b : sum_a;
+    for (int h = 0; h < LANES / 4; h++) begin
+      sum_update = sum_update + 44'(half_sum[h]);
+    end
+  end
 
   // FRAME MAXIMUM
   // Pixels only grow, so the largest value written is the frame's largest pixel.

@@ -1,5 +1,7 @@
 // Post unit: ratio and estimate update per pixel, maxima, saturation count and result packing.
-module cire_post (
+module cire_post #(
+  parameter int LANES = 8
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -17,7 +19,8 @@ module cire_post (
   // finished group from the lanes
   input  logic                   capture,
   input  logic [1:0]             capture_slot,
-  input  logic [8*40-1:0]        lane_acc,
+  input  logic                   capture_half,      // second four pixels, at four lanes
+  input  logic [LANES*40-1:0]    lane_acc,
   input  logic [255:0]           frame_data,        // closed-frame group, pixel j at [32j +: 32]
 
   // estimate words read back from the work banks
@@ -38,13 +41,23 @@ module cire_post (
 
   localparam int SLOTS = 4;
 
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("cire_post supports LANES = 4 or 8 only");
+  end
+
   // SERIAL ORDER
-  // A finished group is held and fed out one pixel per cycle, lane 0 first.
-  logic [7:0][39:0] hold;
+  // A finished group is held and fed out one pixel per cycle, lane 0 first. At four lanes each
+  // half group is captured on its own and fills pixels 0 to 3 or 4 to 7 of the group.
+  logic [LANES-1:0][39:0] hold;
   logic             serial_active;
   logic [2:0]       serial_pixel;
   logic [1:0]       serial_slot;
   logic             serial_gclk;
+  logic [2:0]       serial_start;
+  logic             serial_end;
+
+  assign serial_start = (LANES == 4) ? {capture_half, 2'b00} : 3'd0;
+  assign serial_end   = (LANES == 4) ? serial_pixel[1:0] == 2'd3 : serial_pixel == 3'd7;
 
   cire_clock_gate u_serial_gate (
     .clk         (clk),
@@ -60,19 +73,19 @@ module cire_post (
       serial_pixel  <= '0;
       serial_slot   <= '0;
     end else if (capture) begin
-      for (int l = 0; l < 8; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         hold[l] <= lane_acc[40*l +: 40];
       end
       serial_active <= 1'b1;
-      serial_pixel  <= '0;
+      serial_pixel  <= serial_start;
       serial_slot   <= capture_slot;
     end else begin
-      for (int l = 0; l < 7; l++) begin
+      for (int l = 0; l < LANES - 1; l++) begin
         hold[l] <= hold[l+1];
       end
-      hold[7]      <= '0;
-      serial_pixel <= serial_pixel + 3'd1;
-      if (serial_pixel == 3'd7) begin
+      hold[LANES-1] <= '0;
+      serial_pixel  <= serial_pixel + 3'd1;
+      if (serial_end) begin
         serial_active <= 1'b0;
       end
     end

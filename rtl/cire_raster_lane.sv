@@ -1,6 +1,7 @@
 // Rasterizer lane giving the Gaussian weight of one pixel of each group for the current cone.
 module cire_raster_lane #(
-  parameter int LANE = 0
+  parameter int LANES = 8,
+  parameter int LANE  = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,6 +16,10 @@ module cire_raster_lane #(
   // GROUP BROADCAST
   input  logic        grp_valid,
   input  logic [2:0]  grp_col,         // group column, g mod 8
+  // Only four lanes read the half bit, which selects the column word.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        grp_half,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        grp_first,
 
   // EVENT
@@ -31,8 +36,15 @@ module cire_raster_lane #(
 
   localparam logic [1:0] SEL_COL   = 2'd1;
   localparam logic [1:0] SEL_GAUSS = 2'd2;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int COL_WORDS = 64 / LANES;
+  localparam int WORD_BITS = 6 - LANE_BITS;
 
-  logic [31:0] col_table [8];          // columns LANE + 8i: [15:0] sin, [31:16] cos
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("cire_raster_lane supports LANES = 4 or 8 only");
+  end
+
+  logic [31:0] col_table [COL_WORDS];  // columns LANE + LANES i: [15:0] sin, [31:16] cos
   logic [15:0] gauss_table [32];
   logic        col_write;
   logic        gauss_write;
@@ -45,6 +57,7 @@ module cire_raster_lane #(
   logic [8:0]  first;
 
   logic [2:0]  col;
+  logic [WORD_BITS-1:0] col_word;
   logic [15:0] col_sin;
   logic [15:0] col_cos;
   logic [19:0] axis_x;
@@ -80,15 +93,15 @@ module cire_raster_lane #(
 
   // TABLES
   // Each word has its own clock gate, opened by the write of that word.
-  assign col_write   = tbl_we && tbl_sel == SEL_COL && tbl_index[2:0] == 3'(LANE);
+  assign col_write   = tbl_we && tbl_sel == SEL_COL && tbl_index[LANE_BITS-1:0] == LANE_BITS'(LANE);
   assign gauss_write = tbl_we && tbl_sel == SEL_GAUSS && !tbl_index[5];
 
-  for (genvar j = 0; j < 8; j++) begin : g_column_word
+  for (genvar j = 0; j < COL_WORDS; j++) begin : g_column_word
     logic gclk_word;
 
     cire_clock_gate u_gate (
       .clk         (clk),
-      .enable      (col_write && tbl_index[5:3] == 3'(j)),
+      .enable      (col_write && tbl_index[5:LANE_BITS] == WORD_BITS'(j)),
       .test_enable (scan_en),
       .gclk        (gclk_word)
     );
@@ -119,6 +132,25 @@ module cire_raster_lane #(
         gauss_table[k] <= tbl_data[15:0];
       end
     end
+  end
+
+  // COLUMN WORD
+  // At four lanes a group passes twice, and the half bit picks the word of its second four
+  // columns.
+  if (LANES == 4) begin : g_half
+    logic col_half;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        col_half <= 1'b0;
+      end else begin
+        col_half <= grp_half;
+      end
+    end
+
+    assign col_word = {col, col_half};
+  end else begin : g_whole
+    assign col_word = col;
   end
 
   // CLOCK GATE
@@ -184,8 +216,8 @@ module cire_raster_lane #(
 
       // column table read and event axis
       if (valid[0]) begin
-        col_sin <= col_table[col][15:0];
-        col_cos <= col_table[col][31:16];
+        col_sin <= col_table[col_word][15:0];
+        col_cos <= col_table[col_word][31:16];
       end
       if (first[0]) begin
         axis_x <= evt_axis_x;

@@ -48,6 +48,7 @@ module cire_rl_seq #(
   output logic [7:0]          rot_mask,
   output logic                lane_valid,
   output logic                lane_first,
+  output logic                lane_half,
 
   // post unit
   output logic                pass_two,
@@ -60,6 +61,7 @@ module cire_rl_seq #(
   output logic                clear_sat_count,
   output logic                capture,
   output logic [1:0]          capture_slot,
+  output logic                capture_half,
   output logic [3:0]          return_en,
   output logic [3:0]          return_upper,
   input  logic [4*128-1:0]    slot_words,
@@ -80,8 +82,8 @@ module cire_rl_seq #(
   input  logic                result_done
 );
 
-  if (LANES != 8) begin : g_lanes_check
-    $error("cire_rl_seq supports LANES = 8 only");
+  if (LANES != 8 && LANES != 4) begin : g_lanes_check
+    $error("cire_rl_seq supports LANES = 4 or 8 only");
   end
 
   localparam int SLOTS = 4;
@@ -158,6 +160,7 @@ module cire_rl_seq #(
   logic        tap_last;
   logic [1:0]  tap_slot;
   logic        tap_issue;
+  logic        group_step;
   logic [2:0]  gap;
   logic        pass_drained;
 
@@ -445,10 +448,11 @@ module cire_rl_seq #(
   assign tap_last  = (tap_i == kernel_size - 4'd1) && (tap_j == kernel_size - 4'd1);
   assign tap_slot  = issue_group[1:0];
 
-  // The last tap of a group waits eight cycles after the previous group's last tap, because the
-  // post unit takes one pixel per cycle. In pass two it also waits for the estimate words.
+  // The last tap of a group waits LANES cycles after the previous group's last tap, because the
+  // post unit takes one pixel per cycle. In pass two it also waits for the estimate words. At four
+  // lanes a group is two half groups of K x K taps each, and each has a last tap.
   assign tap_issue = (state == PASS) && !issue_group[9] && (alloc_group != issue_group)
-                     && (!tap_last || ((gap == 3'd7) && (!pass_two || pend_read[tap_slot] == 2'b00)));
+                     && (!tap_last || ((gap >= 3'(LANES - 1)) && (!pass_two || pend_read[tap_slot] == 2'b00)));
 
   assign pass_drained = issue_group[9] && (slot_busy == '0);
 
@@ -470,9 +474,11 @@ module cire_rl_seq #(
           tap_j <= '0;
           tap_i <= tap_i + 4'd1;
         end else begin
-          tap_j       <= '0;
-          tap_i       <= '0;
-          issue_group <= issue_group + 10'd1;
+          tap_j <= '0;
+          tap_i <= '0;
+          if (group_step) begin
+            issue_group <= issue_group + 10'd1;
+          end
         end
       end
 
@@ -577,6 +583,36 @@ module cire_rl_seq #(
         geo_mask_d[s]     <= geo_mask_d[s-1];
       end
     end
+  end
+
+  // HALF GROUPS
+  // At four lanes the half bit follows each tap to the lanes, which take the low or high four
+  // pixels of the window, and to the post unit's capture.
+  if (LANES == 4) begin : g_half
+    logic        tap_half;
+    logic [8:1]  tok_half;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_half <= 1'b0;
+        tok_half <= '0;
+      end else begin
+        if (state != PASS) begin
+          tap_half <= 1'b0;
+        end else if (tap_issue && tap_last) begin
+          tap_half <= !tap_half;
+        end
+        tok_half <= {tok_half[7:1], tap_half};
+      end
+    end
+
+    assign group_step   = tap_half;
+    assign lane_half    = tok_half[5];
+    assign capture_half = tok_half[8];
+  end else begin : g_whole
+    assign group_step   = 1'b1;
+    assign lane_half    = 1'b0;
+    assign capture_half = 1'b0;
   end
 
   assign rot_valid      = tok_valid[4];
@@ -838,7 +874,7 @@ module cire_rl_seq #(
       if (tok_valid[5] && tok_last[5] && !pass_two) begin
         frm_rd_en       <= 1'b1;
         frm_rd_addr     <= {slot_group[tok_slot[5]], tok_slot[5]};
-        frame_read_left <= 3'd7;
+        frame_read_left <= 3'(LANES - 1);
       end else if (frame_read_left != 3'd0) begin
         frame_read_left <= frame_read_left - 3'd1;
       end else begin
