@@ -173,7 +173,7 @@ $(HANDOFF)/scan/scan_order_probes.svh: $(SCAN_ORDER)
 $(HANDOFF)/scan_shift.passed: $(HANDOFF)/$(TOP).v $(SCAN_ORDER) $(HANDOFF)/scan/scan_order_probes.svh tests/scan/scan_shift_tb.sv
 	rm -f $@
 	poppy sim --top scan_shift_tb -nospecify +define+FUNCTIONAL --threads $(THREADS) +incdir+$(HANDOFF)/scan \
-	  $(SCAN_SHIFT_MODELS) $< tests/scan/scan_shift_tb.sv +chains=$(SCAN_ORDER) \
+	  +define+CIRE_DUT=$(TOP) $(SCAN_SHIFT_MODELS) $< tests/scan/scan_shift_tb.sv +chains=$(SCAN_ORDER) \
 	  > $(HANDOFF)/scan_shift.log 2>&1 || { grep -E 'scan shift|FATAL|rror' $(HANDOFF)/scan_shift.log | tail -24; exit 1; }
 	grep '^scan shift: all' $(HANDOFF)/scan_shift.log
 	cp $(HANDOFF)/scan_shift.log $@

@@ -54,6 +54,8 @@ write_register_record -flat $out/registers.tsv
 # Logic has no names after flattening, so each gate goes to the unit of the first register
 # that a backward search from all registers at once reaches it from.
 proc unit_of {name} {
+  # A derivative level's top wraps the block in u_cire.
+  regsub {^u_cire\.} $name {} name
   set first [lindex [split $name .] 0]
   if {$first eq $name} {
     return top
