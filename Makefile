@@ -1,15 +1,32 @@
-TOP     := cire
+# LEVELS
+# cire is the eight-lane block of release 2.1; LEVEL=cire4 builds the four-lane derivative
+# from the same RTL and flow, with its own design description, settings and build folder.
+LEVEL   := cire
+TOP     := $(LEVEL)
 THREADS := 4
+ifeq ($(LEVEL),cire)
+DESIGN  := design.json
 BUILD   := build
+LEVEL_SETTINGS :=
+PIN_TABLE      := flow/pins.tsv
+else ifeq ($(LEVEL),cire4)
+DESIGN  := designs/cire4.json
+BUILD   := build/cire4
+LEVEL_SETTINGS := flow/settings_cire4.tcl
+PIN_TABLE      := flow/pins_cire4.tsv
+else
+$(error LEVEL must be cire or cire4)
+endif
+export CIRE_TOP := $(TOP)
 KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC     := constraints/$(TOP).sdc
+RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC     := constraints/cire.sdc
 SIGNOFF := signoff/$(TOP).toml
 PYTHON  := python3
 
 ifeq ($(strip $(RTL)),)
-$(error design.json names no RTL files)
+$(error $(DESIGN) names no RTL files)
 endif
 
 SYNTH      := $(BUILD)/synth
@@ -83,8 +100,8 @@ stage_pairs := $(join $(LAYOUT_STAGES),$(addprefix :,none $(LAYOUT_STAGES)))
 previous_stage = $(filter-out $(LAYOUT)/none.done,$(patsubst $(1):%,$(LAYOUT)/%.done,$(filter $(1):%,$(stage_pairs))))
 
 define layout_stage
-$(LAYOUT)/$(1).sha256: flow/$(1).tcl flow/setup.tcl flow/settings.tcl $(SDC) $(SYNTH)/$(TOP).v \
-    flow/scan_swap.tcl flow/scan_stitch.tcl flow/trunk_stacks.tcl flow/spares.tcl flow/pins.tsv $(call previous_stage,$(1)) FORCE
+$(LAYOUT)/$(1).sha256: flow/$(1).tcl flow/setup.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC) $(SYNTH)/$(TOP).v \
+    flow/scan_swap.tcl flow/scan_stitch.tcl flow/trunk_stacks.tcl flow/spares.tcl $(PIN_TABLE) $(call previous_stage,$(1)) FORCE
 	$$(call stamp,$(THREADS) $(LAYOUT_TOOL))
 
 $(LAYOUT)/$(1).done: $(LAYOUT)/$(1).sha256
@@ -94,6 +111,7 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+ifeq ($(LEVEL),cire)
 # RELEASE 2.0 BASE
 # Release 2.1 changes release 2.0 in the metal and via layers only. The base layout is
 # rebuilt from release 2.0's commit at four threads, and its routed DEF must be the one that
@@ -175,6 +193,39 @@ mask-layers: $(BASE)/cire.gds $(FINAL)/$(TOP).gds scripts/mask_layers.py
 .PHONY: mask-layers
 
 HANDOFF_DB := $(FINAL_DB)
+FINAL_DIR  := $(METAL)
+FINAL_SYNTH := $(PATCHED)/$(TOP).v
+
+$(FINAL)/$(TOP).def: $(METAL)/cire.def
+	mkdir -p $(FINAL)
+	cp $< $@
+
+# The changed layout's netlist against the RTL of release 2.1
+EQUIV_METAL := $(BUILD)/equivalence-metal
+
+metal-equivalence: $(EQUIV_METAL)/passed
+
+$(EQUIV_METAL)/inputs.sha256: $(FINAL_DB) tools/equivalence.yaml FORCE
+	$(call stamp,$(EQUIVALENCE_TOOL))
+
+$(EQUIV_METAL)/passed: $(EQUIV_METAL)/inputs.sha256 $(SYNTH)/$(TOP).v
+	$(call equivalence_reference,$(@D),$(SYNTH_RTL),scan_out)
+	$(call layout_netlist,$(FINAL_DB),$(@D)/metal.v)
+	$(call equivalence_job,$(@D),$(@D)/metal.v,)
+	cp $< $@
+
+.PHONY: metal-equivalence
+
+else
+# A derivative level is released from its own flow: the ECO stage's database is final.
+FINAL_DB    := $(LAYOUT)/$(FINAL_STAGE).odb
+FINAL_DIR   := $(LAYOUT)
+FINAL_SYNTH := $(SYNTH)/$(TOP).v
+
+$(FINAL)/$(TOP).def: $(LAYOUT)/$(FINAL_STAGE).done
+	mkdir -p $(FINAL)
+	cp $(LAYOUT)/$(FINAL_STAGE).def $@
+endif
 
 include tools/handoff.mk
 include tools/bench.mk
@@ -182,11 +233,7 @@ include tools/bench.mk
 .PHONY: all synth early equivalence layout $(LAYOUT_STAGES) base metal final signoff ci-flow ci-equivalence clean FORCE
 
 # HAND-OFF AND SIGN-OFF
-final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(PATCHED)/$(TOP).v
-
-$(FINAL)/$(TOP).def: $(METAL)/cire.def
-	mkdir -p $(FINAL)
-	cp $< $@
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL_SYNTH)
 
 # The kit's cell and macro layouts replace the abstracts of the routed DEF.
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/gds_merge.py
@@ -215,22 +262,6 @@ $(EQUIV_LAST)/passed: $(EQUIV_LAST)/inputs.sha256
 	$(call equivalence_job,$(@D),$(@D)/$(LAST_STAGE).v,)
 	cp $< $@
 
-# The changed layout's netlist against the RTL of release 2.1
-EQUIV_METAL := $(BUILD)/equivalence-metal
-
-metal-equivalence: $(EQUIV_METAL)/passed
-
-$(EQUIV_METAL)/inputs.sha256: $(FINAL_DB) tools/equivalence.yaml FORCE
-	$(call stamp,$(EQUIVALENCE_TOOL))
-
-$(EQUIV_METAL)/passed: $(EQUIV_METAL)/inputs.sha256 $(SYNTH)/$(TOP).v
-	$(call equivalence_reference,$(@D),$(SYNTH_RTL),scan_out)
-	$(call layout_netlist,$(FINAL_DB),$(@D)/metal.v)
-	$(call equivalence_job,$(@D),$(@D)/metal.v,)
-	cp $< $@
-
-.PHONY: metal-equivalence
-
 # CI
 ci:
 	bash scripts/ci.sh
@@ -238,7 +269,7 @@ ci:
 # PROJECT CHECKS
 # Each prints its figures and exits non-zero on a miss that tb/pending does not list.
 CHECK_ENV = CIRE_BUILD=$(LAYOUT) CIRE_SDC=$(SDC) CIRE_PENDING=tb/pending
-FINAL_CHECK_ENV = CIRE_BUILD=$(METAL) CIRE_SDC=$(SDC) CIRE_PENDING=tb/pending
+FINAL_CHECK_ENV = CIRE_BUILD=$(FINAL_DIR) CIRE_SDC=$(SDC) CIRE_PENDING=tb/pending
 
 check-floorplan: $(LAYOUT)/place.done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/place.odb $(call layout_check,scripts/check_floorplan.tcl,$(LAYOUT)/check_floorplan.log)
@@ -247,22 +278,22 @@ check-flow: $(LAYOUT)/$(LAST_STAGE).done
 	env $(CHECK_ENV) CIRE_DB=$(LAYOUT)/$(LAST_STAGE).odb $(call layout_check,scripts/flow_gate.tcl,$(LAYOUT)/flow_gate.log)
 
 check-clock: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef
-	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(call layout_check,scripts/clock_report.tcl,$(METAL)/clock_report.log)
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef $(call layout_check,scripts/clock_report.tcl,$(FINAL_DIR)/clock_report.log)
 
 # Stage by stage arrivals of the clock tree, for the Clock tree part of the specification
 clock-stages: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef
 	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
-	  $(call layout_check,scripts/clock_stages.tcl,$(METAL)/clock_stages.log)
+	  $(call layout_check,scripts/clock_stages.tcl,$(FINAL_DIR)/clock_stages.log)
 
 check-scan-enable: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
 	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF_SLOW=$(HANDOFF)/$(TOP)_slow.spef \
-	  CIRE_SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef $(call layout_check,scripts/check_scan_enable.tcl,$(METAL)/check_scan_enable.log)
+	  CIRE_SPEF_FAST=$(HANDOFF)/$(TOP)_fast.spef $(call layout_check,scripts/check_scan_enable.tcl,$(FINAL_DIR)/check_scan_enable.log)
 
 check-compliance: $(FINAL_DB)
-	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) $(call layout_check,scripts/compliance.tcl,$(METAL)/compliance.log)
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) $(call layout_check,scripts/compliance.tcl,$(FINAL_DIR)/compliance.log)
 
 check-utilization: $(FINAL_DB)
-	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) $(call layout_check,scripts/utilization.tcl,$(METAL)/utilization.log)
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) $(call layout_check,scripts/utilization.tcl,$(FINAL_DIR)/utilization.log)
 
 check-lef: $(HANDOFF)/$(TOP).lef
 
@@ -274,12 +305,15 @@ check-metal-paths: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef
 
 # Sign-off feeds the grid where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps; the points follow the final layout and are committed.
-power-sources: $(FINAL_DB)
-	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SOURCES=signoff/power_sources.toml \
-	  $(call layout_check,scripts/power_sources.tcl,$(METAL)/power_sources.log)
+POWER_SOURCES    := $(if $(filter cire,$(LEVEL)),signoff/power_sources.toml,signoff/power_sources_$(LEVEL).toml)
+POWER_SOURCES_DB ?= $(FINAL_DB)
+
+power-sources: $(POWER_SOURCES_DB)
+	env $(FINAL_CHECK_ENV) CIRE_DB=$(POWER_SOURCES_DB) CIRE_SOURCES=$(POWER_SOURCES) \
+	  $(call layout_check,scripts/power_sources.tcl,$(FINAL_DIR)/power_sources.log)
 
 check-fourstate:
-	bash scripts/fourstate.sh
+	env CIRE_DESIGN=$(DESIGN) FOURSTATE_BUILD=$(BUILD)/fourstate bash scripts/fourstate.sh
 
 # Power of a sign-off run by unit, kind and clock, on the DEF that it signed off
 POWER_RUN ?= $(BUILD)/signoff/$(TOP)
@@ -288,8 +322,10 @@ POWER_DEF ?= $(FINAL)/$(TOP).def
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_DEF)
 
+PICTURE := $(if $(filter cire,$(LEVEL)),doc/layout.png,doc/layout_$(LEVEL).png)
+
 picture: $(FINAL)/$(TOP).def $(FINAL_DB)
-	env CIRE_DEF=$(FINAL)/$(TOP).def CIRE_CHANGE=$(METAL)/metal_change.tsv CIRE_PICTURE=doc/layout.png $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
+	env CIRE_DEF=$(FINAL)/$(TOP).def $(if $(METAL),CIRE_CHANGE=$(METAL)/metal_change.tsv) CIRE_PICTURE=$(PICTURE) $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
 .PHONY: check-metal-paths clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture ci
 

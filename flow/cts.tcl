@@ -110,7 +110,8 @@ foreach inst [$block getInsts] {
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_tree_skew -apply_ndr none]
-clock_tree_synthesis -clk_nets [concat $gated_nets [[[$block findBTerm hclk] getNet] getName]] {*}$tree_options
+set gated_options [lreplace $tree_options 1 3 $clock_gated_buffers -root_buf $clock_gated_root_buffer]
+clock_tree_synthesis -clk_nets [concat $gated_nets [[[$block findBTerm hclk] getNet] getName]] {*}$gated_options
 
 # SPINE TREES
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options

@@ -2,7 +2,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $rules_dir/reserved_tracks.tcl
 
 read_verilog $::env(CIRE_NETLIST)
-link_design cire
+link_design $design_top
 read_sdc $::env(CIRE_SDC)
 
 set block [ord::get_db_block]
@@ -136,7 +136,7 @@ cut_rows -halo_width_x $macro_pin_halo -halo_width_y $macro_pin_halo
 # PINS
 # The pins keep the places that the chip was given with release 1.1, from a table of that
 # floorplan: the pin placer's own choice follows the netlist and moved most of them.
-set pin_table [open $flow_dir/pins.tsv]
+set pin_table [open $flow_dir/$pin_table_file]
 set placed_pins {}
 foreach line [split [read $pin_table] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {

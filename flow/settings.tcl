@@ -64,6 +64,8 @@ set clock_branch_stages        1          ;# the split net drives the spine taps
 set clock_root_buffer          sg13g2_buf_8
 set clock_gate_cell            sg13g2_slgcp_1
 set clock_buffers              {sg13g2_buf_8 sg13g2_buf_16}
+set clock_gated_buffers        $clock_buffers   ;# trees behind the clock gates and on hclk
+set clock_gated_root_buffer    $clock_root_buffer
 set clock_cluster_size         8
 set clock_cluster_diameter     60
 set clock_max_skew             0.6

@@ -6,7 +6,7 @@ set sdc  $::env(CIRE_VIEW_SDC)
 read_kit_lef
 read_corner_liberty $::env(CIRE_CORNER)
 read_verilog $::env(CIRE_NETLIST)
-link_design cire
+link_design $design_top
 read_spef $::env(CIRE_SPEF)
 
 if {[catch {read_sdc $sdc} message]} {

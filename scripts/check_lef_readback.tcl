@@ -1,5 +1,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
+set design_top [expr {[info exists ::env(CIRE_TOP)] ? $::env(CIRE_TOP) : "cire"}]
 
 set problems 0
 proc problem {text} {
@@ -26,17 +27,17 @@ if {$read_failed} {
 }
 
 # MACRO
-set master [[ord::get_db] findMaster cire]
+set master [[ord::get_db] findMaster $design_top]
 if {$master eq "NULL"} {
-  problem "no macro cire in $::env(CIRE_LEF)"
+  problem "no macro $design_top in $::env(CIRE_LEF)"
   exit 1
 }
 if {[$master getType] ne "BLOCK"} {
-  problem "cire has class [$master getType], not BLOCK"
+  problem "$design_top has class [$master getType], not BLOCK"
 }
 set site [$master getSite]
 if {$site eq "NULL"} {
-  problem "cire has no site"
+  problem "$design_top has no site"
 } else {
   set site [$site getName]
 }

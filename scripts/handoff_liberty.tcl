@@ -22,7 +22,7 @@ if {[info exists ::env(CIRE_SPEF)] && $::env(CIRE_SPEF) ne ""} {
 # times the real driver itself.
 set work [file join [file dirname $::env(CIRE_VIEW)] work]
 file mkdir $work
-set constraints [file join $work cire_${corner}_model.sdc]
+set constraints [file join $work ${design_top}_${corner}_model.sdc]
 set source [open $::env(CIRE_SDC)]
 set target [open $constraints w]
 set dropped 0
@@ -38,7 +38,7 @@ close $target
 puts "hand-off: $dropped set_driving_cell lines left out of the $corner model's constraints"
 read_sdc $constraints
 
-write_timing_model -library_name cire_$corner -cell_name cire $::env(CIRE_VIEW)
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $::env(CIRE_VIEW)
 
 # AREA
 # The model writer gives the area of the placed cells, fill cells included. The chip counts
@@ -49,7 +49,7 @@ set footprint [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
 set file [open $::env(CIRE_VIEW)]
 set model [read $file]
 close $file
-if {![regsub {(cell \("cire"\) \{\s*area : )[0-9.]+;} $model "\\1$footprint;" model]} {
+if {![regsub "(cell \\(\"$design_top\"\\) \\{\\s*area : )\[0-9.\]+;" $model "\\1$footprint;" model]} {
   error "hand-off: no area line in the cell group of $::env(CIRE_VIEW)"
 }
 set file [open $::env(CIRE_VIEW) w]

@@ -25,7 +25,7 @@ read_corner_liberty $corner
 set netlist $::env(CIRE_NETLIST)
 if {$side eq "routed"} {
   read_verilog $netlist
-  link_design cire
+  link_design $design_top
   read_spef $::env(CIRE_SPEF)
 } elseif {$side eq "model"} {
   read_lef $::env(CIRE_LEF)
@@ -46,7 +46,7 @@ if {$side eq "routed"} {
   set file [open $top w]
   puts $file "module cire_model_top ([join $ports {, }]);"
   puts $file [join $header \n]
-  puts $file "  cire u_block ([join [lmap port $ports {string cat .$port ($port)}] {, }]);"
+  puts $file "  $design_top u_block ([join [lmap port $ports {string cat .$port ($port)}] {, }]);"
   puts $file "endmodule"
   close $file
   read_verilog $top

@@ -126,7 +126,7 @@ dict for {chain entry} $chains {
 
 # ORDER FILE
 set file [open $::env(CIRE_ORDER) w]
-puts $file "# Scan chains of cire, traced in the hand-off netlist."
+puts $file "# Scan chains of $design_top, traced in the hand-off netlist."
 puts $file "# chain\tlength\tscan_in\tscan_out\tclock"
 dict for {chain entry} $chains {
   lassign $entry scan_in scan_out names

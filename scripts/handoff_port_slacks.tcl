@@ -5,7 +5,7 @@ source [file join [file dirname [file normalize [info script]]] handoff_setup.tc
 read_kit_lef
 read_corner_liberty $::env(CIRE_CORNER)
 read_verilog $::env(CIRE_NETLIST)
-link_design cire
+link_design $design_top
 read_spef $::env(CIRE_SPEF)
 set ::clock_tree_built 1
 set timing_mode $::env(timing_mode)

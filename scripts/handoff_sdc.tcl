@@ -212,7 +212,7 @@ lappend starts [llength $source_lines]
 lappend headings [llength $source_lines]
 
 set output {}
-lappend output "# Mode $mode of cire at the $corner corner, resolved by scripts/handoff_sdc.tcl from"
+lappend output "# Mode $mode of $design_top at the $corner corner, resolved by scripts/handoff_sdc.tcl from"
 lappend output "# constraints/cire.sdc on the routed database. Time only the $corner corner with it."
 set index 0
 foreach start [lrange $starts 0 end-1] {

@@ -1,4 +1,5 @@
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set design_top [expr {[info exists ::env(CIRE_TOP)] ? $::env(CIRE_TOP) : "cire"}]
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 
 # CORNERS

@@ -175,7 +175,7 @@ placed_cells = [name for name, (master, *_) in instances.items()
 unit = {}
 unknown = set()
 for name in placed_cells:
-    path = re.split(r"[./]", name, maxsplit=1)
+    path = re.split(r"[./]", re.sub(r"^u_cire[./]", "", name), maxsplit=1)
     if len(path) == 2:
         found = [index for index, (_, _, pattern) in enumerate(units) if re.fullmatch(pattern, path[0])]
         if found:
@@ -210,7 +210,7 @@ print(f"picture: {named} named cells, {len(unit) - named} more by connection, "
 # DRAWING
 layout = db.Layout()
 layout.dbu = 1.0 / dbu
-top = layout.create_cell("cire")
+top = layout.create_cell(os.environ.get("CIRE_TOP", "cire"))
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("default-font-size", "2")
@@ -266,7 +266,8 @@ for name, (master, *_) in instances.items():
     if masters[master]["class"] == "BLOCK":
         box = cell_box(name)
         macro_shapes.insert(box)
-        short = re.sub(r"u_frame_(a|b)_bank(\d).*", lambda match: match.group(1).upper() + match.group(2), name)
+        short = re.sub(r"^u_cire[./]", "", name)
+        short = re.sub(r"u_frame_(a|b)_bank(\d).*", lambda match: match.group(1).upper() + match.group(2), short)
         short = re.sub(r"u_work_bank(\d).*", r"W\1", short)
         short = re.sub(r"u_kernel_ram.*", "K", short)
         label(short, box.center().x, box.center().y)

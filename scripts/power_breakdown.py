@@ -26,6 +26,11 @@ for path in [report_file, table_file, def_file, picture_file] + lef_files:
     if not os.path.isfile(path):
         fail(f"missing input {path}")
 
+# A derivative level's top wraps the block in u_cire, whose prefix the unit patterns omit.
+def local(name):
+    return re.sub(r"^u_cire[./]", "", name)
+
+
 # SIGN-OFF FIGURES
 with open(report_file) as report:
     try:
@@ -55,9 +60,9 @@ with open(table_file) as table:
             fail(f"{table_file} line {number} does not parse: {line.strip()[:120]}")
         if abs(total - internal - switching - leakage) > 1e-6 * abs(total) + 1e-15:
             fail(f"{table_file} line {number}: total is not the sum of its parts")
-        if fields[0] in power:
+        if local(fields[0]) in power:
             fail(f"{table_file} line {number}: {fields[0]} appears twice")
-        power[fields[0]] = (fields[1], total * 1e3)
+        power[local(fields[0])] = (fields[1], total * 1e3)
 table_mw = sum(mw for _, mw in power.values())
 if abs(table_mw - figures["power_mw"]) > 0.005 * figures["power_mw"]:
     fail(f"instances sum to {table_mw:.2f} mW against power_mw {figures['power_mw']:.2f}")
@@ -104,7 +109,7 @@ with open(def_file) as def_text:
         if section == "COMPONENTS":
             if stripped.startswith("- "):
                 words = stripped.split()
-                masters[words[1].replace("\\", "")] = words[2]
+                masters[local(words[1].replace("\\", ""))] = words[2]
         elif stripped.startswith("- "):
             net = stripped.split()[1].replace("\\", "")
             net_pins[net] = []
@@ -119,7 +124,7 @@ with open(def_file) as def_text:
             if cut:
                 head = head[:cut.start()]
                 in_head = False
-            net_pins[net].extend((inst.replace("\\", ""), pin) for inst, pin in pin_pair.findall(head))
+            net_pins[net].extend((local(inst.replace("\\", "")), pin) for inst, pin in pin_pair.findall(head))
 if not ended or declared.get("COMPONENTS") != len(masters) or declared.get("NETS") != len(net_pins):
     fail(f"{def_file} is incomplete: {len(masters)} components and {len(net_pins)} nets read "
          f"against {declared.get('COMPONENTS')} and {declared.get('NETS')} declared")

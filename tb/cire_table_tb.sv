@@ -28,7 +28,17 @@ module cire_table_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  cire dut (
+`ifndef CIRE_DUT
+  `define CIRE_DUT cire
+`endif
+`ifndef CIRE_BLOCK
+  `define CIRE_BLOCK dut
+`endif
+`ifndef CIRE_LANES
+  `define CIRE_LANES 8
+`endif
+
+  `CIRE_DUT dut (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),
@@ -67,14 +77,24 @@ module cire_table_tb;
   localparam logic [11:0] A_GAUSS        = 12'h300;
   localparam logic [11:0] A_KERNEL       = 12'h400;
 
-  // Word w of the checks: 0..63 row word w, 64 + 8l + j column word j of lane l (COL[8j + l]),
+  // Word w of the checks: 0..63 row word w, 64 + COLUMNS l + j column word j of lane l
+  // (COL[LANES j + l]),
   // 128 + 32l + k Gaussian word k of lane l (GAUSS[k]).
-  localparam int WORDS     = 384;
+  localparam int LANES     = `CIRE_LANES;
+  localparam int COLUMNS   = 64 / LANES;          // column words in each lane
+  localparam int WORDS     = 128 + 32 * LANES;
   localparam int REGISTERS = 160;
-  localparam int GATES     = 448;
   localparam int SETS      = 4;
   localparam int BEATS     = 1025;
-  localparam int LANES     = 8;
+
+  // GATE NUMBERS
+  localparam int LANE_GATE   = WORDS;
+  localparam int CONV_GATE   = LANE_GATE + LANES;
+  localparam int BANK_GATE   = CONV_GATE + LANES;
+  localparam int WORK_GATE   = BANK_GATE + 8;
+  localparam int KERNEL_GATE = WORK_GATE + 4;
+  localparam int SLOT_GATE   = KERNEL_GATE + 4;
+  localparam int GATES       = SLOT_GATE + 32;
 
   localparam int S_PENDING = 0;
   localparam int S_OKAY    = 1;
@@ -164,24 +184,24 @@ module cire_table_tb;
   wire [31:0] word_value [WORDS];
 
   for (genvar i = 0; i < 64; i++) begin : g_row
-    assign word_gclk[i]  = dut.u_angle_tables.g_row_word[i].u_gate.gclk;
-    assign word_value[i] = dut.u_angle_tables.row_table[i];
+    assign word_gclk[i]  = `CIRE_BLOCK.u_angle_tables.g_row_word[i].u_gate.gclk;
+    assign word_value[i] = `CIRE_BLOCK.u_angle_tables.row_table[i];
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_words
-    for (genvar j = 0; j < 8; j++) begin : g_column
-      assign word_gclk[64 + 8 * l + j]  = dut.g_lane[l].u_lane.g_column_word[j].u_gate.gclk;
-      assign word_value[64 + 8 * l + j] = dut.g_lane[l].u_lane.col_table[j];
+    for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+      assign word_gclk[64 + COLUMNS * l + j]  = `CIRE_BLOCK.g_lane[l].u_lane.g_column_word[j].u_gate.gclk;
+      assign word_value[64 + COLUMNS * l + j] = `CIRE_BLOCK.g_lane[l].u_lane.col_table[j];
     end
     for (genvar k = 0; k < 32; k++) begin : g_gauss
-      assign word_gclk[128 + 32 * l + k]  = dut.g_lane[l].u_lane.g_gauss_word[k].u_gate.gclk;
-      assign word_value[128 + 32 * l + k] = {16'h0, dut.g_lane[l].u_lane.gauss_table[k]};
+      assign word_gclk[128 + 32 * l + k]  = `CIRE_BLOCK.g_lane[l].u_lane.g_gauss_word[k].u_gate.gclk;
+      assign word_value[128 + 32 * l + k] = {16'h0, `CIRE_BLOCK.g_lane[l].u_lane.gauss_table[k]};
     end
   end
 
   function automatic bit word_selected(int w, logic [1:0] sel, logic [5:0] index);
     if (w < 64) return sel == 2'd0 && index == 6'(w);
-    if (w < 128) return sel == 2'd1 && index[2:0] == 3'((w - 64) / 8) && index[5:3] == 3'((w - 64) % 8);
+    if (w < 128) return sel == 2'd1 && int'(index) % LANES == (w - 64) / COLUMNS && int'(index) / LANES == (w - 64) % COLUMNS;
     return sel == 2'd2 && !index[5] && index[4:0] == 5'((w - 128) % 32);
   endfunction
 
@@ -191,13 +211,13 @@ module cire_table_tb;
 
   function automatic string word_name(int w);
     if (w < 64) return $sformatf("u_angle_tables.row_table[%0d]", w);
-    if (w < 128) return $sformatf("g_lane[%0d].u_lane.col_table[%0d]", (w - 64) / 8, (w - 64) % 8);
+    if (w < 128) return $sformatf("g_lane[%0d].u_lane.col_table[%0d]", (w - 64) / COLUMNS, (w - 64) % COLUMNS);
     return $sformatf("g_lane[%0d].u_lane.gauss_table[%0d]", (w - 128) / 32, (w - 128) % 32);
   endfunction
 
   // The registered table write as the specification decodes it, read before the edge's updates
   function automatic bit write_pending(int w);
-    return dut.lane_tbl_we === 1'b1 && word_selected(w, dut.lane_tbl_sel, dut.lane_tbl_index);
+    return `CIRE_BLOCK.lane_tbl_we === 1'b1 && word_selected(w, `CIRE_BLOCK.lane_tbl_sel, `CIRE_BLOCK.lane_tbl_index);
   endfunction
 
   longint gate_edges    [WORDS];
@@ -226,7 +246,7 @@ module cire_table_tb;
         if (pending || scan_en === 1'b1) begin
           gate_expected[w]++;
           open_time[w] = $realtime;
-          open_value[w] = word_data(w, dut.lane_tbl_data);
+          open_value[w] = word_data(w, `CIRE_BLOCK.lane_tbl_data);
         end
         if (pending) word_writes[w]++;
       end
@@ -247,7 +267,7 @@ module cire_table_tb;
 
     always @(word_value[w]) begin
       if (checks_on) begin
-        if (dut.core_rst_sync_n === 1'b0) begin
+        if (`CIRE_BLOCK.core_rst_sync_n === 1'b0) begin
           if (word_value[w] !== '0) fail($sformatf("%s: %08h in reset", word_name(w), word_value[w]));
         end else if ($realtime != open_time[w]) begin
           fail($sformatf("%s: changed to %08h with no write edge", word_name(w), word_value[w]));
@@ -259,7 +279,7 @@ module cire_table_tb;
     end
 
     always @(negedge clk_core) begin
-      if (checks_on && open_time[w] == core_rise_time && dut.core_rst_sync_n === 1'b1
+      if (checks_on && open_time[w] == core_rise_time && `CIRE_BLOCK.core_rst_sync_n === 1'b1
           && word_value[w] !== open_value[w])
         fail($sformatf("%s: holds %08h after its write edge, the registered data was %08h", word_name(w),
                        word_value[w], open_value[w]));
@@ -273,60 +293,60 @@ module cire_table_tb;
   wire all_test   [GATES];
 
   for (genvar i = 0; i < 64; i++) begin : g_all_row
-    assign all_gclk[i]   = dut.u_angle_tables.g_row_word[i].u_gate.gclk;
-    assign all_enable[i] = dut.u_angle_tables.g_row_word[i].u_gate.enable;
-    assign all_test[i]   = dut.u_angle_tables.g_row_word[i].u_gate.test_enable;
+    assign all_gclk[i]   = `CIRE_BLOCK.u_angle_tables.g_row_word[i].u_gate.gclk;
+    assign all_enable[i] = `CIRE_BLOCK.u_angle_tables.g_row_word[i].u_gate.enable;
+    assign all_test[i]   = `CIRE_BLOCK.u_angle_tables.g_row_word[i].u_gate.test_enable;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_all_lane
-    for (genvar j = 0; j < 8; j++) begin : g_column
-      assign all_gclk[64 + 8 * l + j]   = dut.g_lane[l].u_lane.g_column_word[j].u_gate.gclk;
-      assign all_enable[64 + 8 * l + j] = dut.g_lane[l].u_lane.g_column_word[j].u_gate.enable;
-      assign all_test[64 + 8 * l + j]   = dut.g_lane[l].u_lane.g_column_word[j].u_gate.test_enable;
+    for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+      assign all_gclk[64 + COLUMNS * l + j]   = `CIRE_BLOCK.g_lane[l].u_lane.g_column_word[j].u_gate.gclk;
+      assign all_enable[64 + COLUMNS * l + j] = `CIRE_BLOCK.g_lane[l].u_lane.g_column_word[j].u_gate.enable;
+      assign all_test[64 + COLUMNS * l + j]   = `CIRE_BLOCK.g_lane[l].u_lane.g_column_word[j].u_gate.test_enable;
     end
     for (genvar k = 0; k < 32; k++) begin : g_gauss
-      assign all_gclk[128 + 32 * l + k]   = dut.g_lane[l].u_lane.g_gauss_word[k].u_gate.gclk;
-      assign all_enable[128 + 32 * l + k] = dut.g_lane[l].u_lane.g_gauss_word[k].u_gate.enable;
-      assign all_test[128 + 32 * l + k]   = dut.g_lane[l].u_lane.g_gauss_word[k].u_gate.test_enable;
+      assign all_gclk[128 + 32 * l + k]   = `CIRE_BLOCK.g_lane[l].u_lane.g_gauss_word[k].u_gate.gclk;
+      assign all_enable[128 + 32 * l + k] = `CIRE_BLOCK.g_lane[l].u_lane.g_gauss_word[k].u_gate.enable;
+      assign all_test[128 + 32 * l + k]   = `CIRE_BLOCK.g_lane[l].u_lane.g_gauss_word[k].u_gate.test_enable;
     end
-    assign all_gclk[384 + l]   = dut.g_lane[l].u_lane.u_gate.gclk;
-    assign all_enable[384 + l] = dut.g_lane[l].u_lane.u_gate.enable;
-    assign all_test[384 + l]   = dut.g_lane[l].u_lane.u_gate.test_enable;
-    assign all_gclk[392 + l]   = dut.g_conv_lane[l].u_conv_lane.u_gate.gclk;
-    assign all_enable[392 + l] = dut.g_conv_lane[l].u_conv_lane.u_gate.enable;
-    assign all_test[392 + l]   = dut.g_conv_lane[l].u_conv_lane.u_gate.test_enable;
+    assign all_gclk[LANE_GATE + l]   = `CIRE_BLOCK.g_lane[l].u_lane.u_gate.gclk;
+    assign all_enable[LANE_GATE + l] = `CIRE_BLOCK.g_lane[l].u_lane.u_gate.enable;
+    assign all_test[LANE_GATE + l]   = `CIRE_BLOCK.g_lane[l].u_lane.u_gate.test_enable;
+    assign all_gclk[CONV_GATE + l]   = `CIRE_BLOCK.g_conv_lane[l].u_conv_lane.u_gate.gclk;
+    assign all_enable[CONV_GATE + l] = `CIRE_BLOCK.g_conv_lane[l].u_conv_lane.u_gate.enable;
+    assign all_test[CONV_GATE + l]   = `CIRE_BLOCK.g_conv_lane[l].u_conv_lane.u_gate.test_enable;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_all_bank
-    assign all_gclk[400 + 2 * k]   = dut.u_accum.g_bank[k].u_gate_a.gclk;
-    assign all_enable[400 + 2 * k] = dut.u_accum.g_bank[k].u_gate_a.enable;
-    assign all_test[400 + 2 * k]   = dut.u_accum.g_bank[k].u_gate_a.test_enable;
-    assign all_gclk[401 + 2 * k]   = dut.u_accum.g_bank[k].u_gate_b.gclk;
-    assign all_enable[401 + 2 * k] = dut.u_accum.g_bank[k].u_gate_b.enable;
-    assign all_test[401 + 2 * k]   = dut.u_accum.g_bank[k].u_gate_b.test_enable;
-    assign all_gclk[408 + k]       = dut.u_rl_seq.g_bank[k].u_gate.gclk;
-    assign all_enable[408 + k]     = dut.u_rl_seq.g_bank[k].u_gate.enable;
-    assign all_test[408 + k]       = dut.u_rl_seq.g_bank[k].u_gate.test_enable;
+    assign all_gclk[BANK_GATE + 2 * k]   = `CIRE_BLOCK.u_accum.g_bank[k].u_gate_a.gclk;
+    assign all_enable[BANK_GATE + 2 * k] = `CIRE_BLOCK.u_accum.g_bank[k].u_gate_a.enable;
+    assign all_test[BANK_GATE + 2 * k]   = `CIRE_BLOCK.u_accum.g_bank[k].u_gate_a.test_enable;
+    assign all_gclk[BANK_GATE + 1 + 2 * k]   = `CIRE_BLOCK.u_accum.g_bank[k].u_gate_b.gclk;
+    assign all_enable[BANK_GATE + 1 + 2 * k] = `CIRE_BLOCK.u_accum.g_bank[k].u_gate_b.enable;
+    assign all_test[BANK_GATE + 1 + 2 * k]   = `CIRE_BLOCK.u_accum.g_bank[k].u_gate_b.test_enable;
+    assign all_gclk[WORK_GATE + k]     = `CIRE_BLOCK.u_rl_seq.g_bank[k].u_gate.gclk;
+    assign all_enable[WORK_GATE + k]   = `CIRE_BLOCK.u_rl_seq.g_bank[k].u_gate.enable;
+    assign all_test[WORK_GATE + k]     = `CIRE_BLOCK.u_rl_seq.g_bank[k].u_gate.test_enable;
   end
 
-  assign all_gclk[412]   = dut.u_rl_seq.u_kernel_gate.gclk;
-  assign all_enable[412] = dut.u_rl_seq.u_kernel_gate.enable;
-  assign all_test[412]   = dut.u_rl_seq.u_kernel_gate.test_enable;
-  assign all_gclk[413]   = dut.u_post.u_divider.u_gate.gclk;
-  assign all_enable[413] = dut.u_post.u_divider.u_gate.enable;
-  assign all_test[413]   = dut.u_post.u_divider.u_gate.test_enable;
-  assign all_gclk[414]   = dut.u_post.u_serial_gate.gclk;
-  assign all_enable[414] = dut.u_post.u_serial_gate.enable;
-  assign all_test[414]   = dut.u_post.u_serial_gate.test_enable;
-  assign all_gclk[415]   = dut.u_post.u_product_gate.gclk;
-  assign all_enable[415] = dut.u_post.u_product_gate.enable;
-  assign all_test[415]   = dut.u_post.u_product_gate.test_enable;
+  assign all_gclk[KERNEL_GATE]   = `CIRE_BLOCK.u_rl_seq.u_kernel_gate.gclk;
+  assign all_enable[KERNEL_GATE] = `CIRE_BLOCK.u_rl_seq.u_kernel_gate.enable;
+  assign all_test[KERNEL_GATE]   = `CIRE_BLOCK.u_rl_seq.u_kernel_gate.test_enable;
+  assign all_gclk[KERNEL_GATE + 1]   = `CIRE_BLOCK.u_post.u_divider.u_gate.gclk;
+  assign all_enable[KERNEL_GATE + 1] = `CIRE_BLOCK.u_post.u_divider.u_gate.enable;
+  assign all_test[KERNEL_GATE + 1]   = `CIRE_BLOCK.u_post.u_divider.u_gate.test_enable;
+  assign all_gclk[KERNEL_GATE + 2]   = `CIRE_BLOCK.u_post.u_serial_gate.gclk;
+  assign all_enable[KERNEL_GATE + 2] = `CIRE_BLOCK.u_post.u_serial_gate.enable;
+  assign all_test[KERNEL_GATE + 2]   = `CIRE_BLOCK.u_post.u_serial_gate.test_enable;
+  assign all_gclk[KERNEL_GATE + 3]   = `CIRE_BLOCK.u_post.u_product_gate.gclk;
+  assign all_enable[KERNEL_GATE + 3] = `CIRE_BLOCK.u_post.u_product_gate.enable;
+  assign all_test[KERNEL_GATE + 3]   = `CIRE_BLOCK.u_post.u_product_gate.test_enable;
 
   for (genvar s = 0; s < 4; s++) begin : g_all_slot
     for (genvar p = 0; p < 8; p++) begin : g_pixel
-      assign all_gclk[416 + 8 * s + p]   = dut.u_post.g_slot[s].g_pixel[p].u_gate.gclk;
-      assign all_enable[416 + 8 * s + p] = dut.u_post.g_slot[s].g_pixel[p].u_gate.enable;
-      assign all_test[416 + 8 * s + p]   = dut.u_post.g_slot[s].g_pixel[p].u_gate.test_enable;
+      assign all_gclk[SLOT_GATE + 8 * s + p]   = `CIRE_BLOCK.u_post.g_slot[s].g_pixel[p].u_gate.gclk;
+      assign all_enable[SLOT_GATE + 8 * s + p] = `CIRE_BLOCK.u_post.g_slot[s].g_pixel[p].u_gate.enable;
+      assign all_test[SLOT_GATE + 8 * s + p]   = `CIRE_BLOCK.u_post.g_slot[s].g_pixel[p].u_gate.test_enable;
     end
   end
 
@@ -413,24 +433,24 @@ module cire_table_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (checks_on && dut.lane_tbl_we === 1'b1) begin
+    if (checks_on && `CIRE_BLOCK.lane_tbl_we === 1'b1) begin
       logic [11:0] addr;
       bit found;
-      addr = table_address(dut.lane_tbl_sel, dut.lane_tbl_index);
+      addr = table_address(`CIRE_BLOCK.lane_tbl_sel, `CIRE_BLOCK.lane_tbl_index);
       found = 1'b0;
       table_write_total++;
       for (int n = log_head; n < log_tail && !found; n++) begin
         int slot;
         slot = n % LOG_MAX;
         if (!log_open[slot]) continue;
-        if (log_addr[slot] == addr && log_data[slot] == dut.lane_tbl_data) begin
+        if (log_addr[slot] == addr && log_data[slot] == `CIRE_BLOCK.lane_tbl_data) begin
           found = 1'b1;
           log_open[slot] = 1'b0;
           for (int m = log_head; m < n; m++) begin
             int earlier;
             earlier = m % LOG_MAX;
             if (log_open[earlier] && (log_status[earlier] == S_OKAY || log_status[earlier] == S_PENDING))
-              fail($sformatf("table write %03h <- %08h overtook the %s write %03h <- %08h", addr, dut.lane_tbl_data,
+              fail($sformatf("table write %03h <- %08h overtook the %s write %03h <- %08h", addr, `CIRE_BLOCK.lane_tbl_data,
                              log_status[earlier] == S_OKAY ? "completed" : "pending", log_addr[earlier],
                              log_data[earlier]));
             log_open[earlier] = 1'b0;
@@ -439,7 +459,7 @@ module cire_table_tb;
         end
       end
       if (!found)
-        fail($sformatf("registered table write %03h <- %08h matches no open AHB write", addr, dut.lane_tbl_data));
+        fail($sformatf("registered table write %03h <- %08h matches no open AHB write", addr, `CIRE_BLOCK.lane_tbl_data));
     end
   end
 
@@ -630,7 +650,7 @@ module cire_table_tb;
     end else if (register < 128) begin
       int c;
       c = register - 64;
-      shadow[64 + 8 * (c % 8) + c / 8] = value;
+      shadow[64 + COLUMNS * (c % LANES) + c / LANES] = value;
     end else begin
       for (int l = 0; l < LANES; l++) shadow[128 + 32 * l + register - 128] = {16'h0, value[15:0]};
     end
@@ -638,7 +658,7 @@ module cire_table_tb;
 
   function automatic bit register_holds_word(int register, int w);
     if (register < 64) return w == register;
-    if (register < 128) return w >= 64 && w < 128 && 64 + 8 * ((register - 64) % 8) + (register - 64) / 8 == w;
+    if (register < 128) return w >= 64 && w < 128 && 64 + COLUMNS * ((register - 64) % LANES) + (register - 64) / LANES == w;
     return w >= 128 && (w - 128) % 32 == register - 128;
   endfunction
 

@@ -30,7 +30,11 @@ module cire_fourstate_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  cire dut (
+`ifndef CIRE_DUT
+  `define CIRE_DUT cire
+`endif
+
+  `CIRE_DUT dut (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),

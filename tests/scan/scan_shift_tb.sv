@@ -34,7 +34,11 @@ module scan_shift_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  cire dut (
+`ifndef CIRE_DUT
+  `define CIRE_DUT cire
+`endif
+
+  `CIRE_DUT dut (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),

@@ -1,0 +1,29 @@
+# FLOORPLAN
+# The outline comes from the first synthesis of cire4 (cells and macros, 3,196,636 um2) at
+# 61% starting utilization and 1.4:1, which asks for 5,240,387 um2 or 2,708.7 x 1,934.8 um.
+# Snapped to 0.48 um sites and 3.78 um rows that is 2,708.64 x 1,935.36 um (60.98%, 1.400),
+# and with margins of 15.12 um the die is 1,965.60 um high, 1,170 reserved pitches.
+set core_rows                  512
+set core_sites                 5643
+set core_margin_top            15.12
+
+# The macro columns rise 1,588.96 um from the south band, which keeps the trunk rows, the
+# scan pins and the accumulation control, and leave 226.40 um for the north band. The
+# deconvolution slice holds the larger share of the logic at four lanes, so its channel
+# is the widest: 414, 414 and 552 um.
+set band_south                 120.0
+set channel_share              {rasterizer0 0.30 rasterizer1 0.30 deconvolution 0.40}
+
+# SPARE CELLS
+# 14 clusters of 32 cells, 448 in all, about 0.5% of the placed cells
+set spare_channel_clusters     2
+set spare_side_clusters        1
+
+# CLOCK TREE
+# The trees behind the clock gates drive 16 to 500 flops each and hclk about 600, so they
+# are built from the smaller buffers; the spine trees keep the strong ones.
+set clock_gated_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_gated_root_buffer    sg13g2_buf_4
+
+# PINS
+set pin_table_file             pins_cire4.tsv
