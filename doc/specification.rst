@@ -830,21 +830,95 @@ port budgets and the IR-drop limit are those of ``cire``. The event figure times
 is held to 8,192 and the pass figure times the lanes to 937,280, and the planned size is
 140,000 cells. The outline joins the limits at the derivative's RTL freeze.
 
-**Size.** We estimate about 70,000 instances, since four lanes take over a third off the
-eight-lane block. The locked planned size is 140,000 cells, and the first synthesis of
-``cire4`` settles the count.
+**Size.** We estimated about 70,000 instances, a third off the eight-lane block. The first
+synthesis of ``cire4`` (run 23) gives 76,306 cells and 16,241 flops, 9% over the estimate
+and 30.7% under release 2.0's 110,109 cells. Only the lanes halve: the rasterizer and
+convolution lanes lose 32,000 cells, while the post unit and divider, the sequencer, the
+accumulation control, the row table and the interfaces serve every lane count and keep
+their size. We take about 76,000 cells as the planned size of ``cire4`` from here on. The
+locked planned size of 140,000 cells stands.
+
+=====================================  ================  ================
+part                                   release 2.0,      ``cire4``,
+                                       cells and flops   cells and flops
+=====================================  ================  ================
+rasterizer lanes                       54,862 / 10,144   29,491 / 6,100
+angle tables                           5,840 / 2,308     5,788 / 2,308
+convolution lanes                      13,516 / 1,120    6,960 / 560
+rotator, post unit, divider            17,730 / 3,148    17,071 / 2,988
+bank interfaces, control, AHB, bridge  18,161 / 4,401    16,996 / 4,285
+total                                  110,109 / 21,121  76,306 / 16,241
+=====================================  ================  ================
+
+The rasterizer lanes keep all 64 column words between them (16 each) and each lane keeps
+its own copy of the 32 Gaussian words, so the lanes' table flops fall from 6,144 to 4,096.
 
 Floorplan of ``cire4``
 ~~~~~~~~~~~~~~~~~~~~~~
 
-This part will give the band heights, the macro arrangement and the outline of ``cire4``,
-derived from its first synthesis at 61% starting utilization and 1.4:1.
+The first synthesis gives 1.367 mm2 of cells and 1.829 mm2 of macros, 3.197 mm2 in all.
+At 61% and 1.4:1 that asks for a core of 5.240 mm2, 2,708.7 x 1,934.8 um. On the site and
+row grid the core is 512 rows of 5,643 sites (2,708.64 x 1,935.36 um, 60.98%, 1.400:1).
+It is inset by 15.36 um on the sides and 15.12 um at the bottom and top, so the die is
+2,739.36 x 1,965.60 um (5,384,486 um2). Both insets are whole rows and whole reserved
+pitches, and the die height is 1,170 reserved pitches of 1.68 um, so the reserved tracks
+stay on the chip's after an MX flip.
+
+The macros keep the arrangement of ``cire``, because it follows the data flow: six upright
+columns of two 512x64 macros, frame A over frame B for banks 0 to 3 in the two rasterizer
+slices in the west, the work banks even over odd in the deconvolution slice in the east,
+each macro turned so that its pins face its channel, and the kernel RAM at the north end
+of the deconvolution channel. A column with its stack gap is 1,588.96 um high and
+191.34 um wide.
+
+The band heights close as follows:
+
+===================  =========  ===============================================================
+band                 height     contents
+===================  =========  ===============================================================
+south                120.00 um  clock trunk at 60 um, scan pins, accumulation control, spares
+macro columns        1,588.96   two 512x64 macros and the 20 um stack gap
+north                226.40 um  AHB-Lite slave, bridge, registers, row table, spares
+total                1,935.36   the core height
+===================  =========  ===============================================================
+
+The north band needs about 85 um at the placement density for its 180,000 um2 of logic
+(review row D4), and the south band holds the trunk rows and the accumulation control
+(117,000 um2, about 63 um at the placement density). The first synthesis came out larger
+than the plan's 1.10 mm2 of cells, so the core is 85 um higher than the review's estimate
+and the north band needs no other arrangement.
+
+Across the die the west and east bands stay 70 um wide and each column keeps 20 um at its
+back, which leaves 1,380.6 um for the three channels. At four lanes the deconvolution slice
+holds more logic than a rasterizer slice (post unit, divider, convolution lanes and
+sequencer, about 480,000 um2, against about 300,000 um2 for two rasterizer lanes and
+their bank side), so the channels are 414.18, 414.18 and 552.24 um wide, shares of 0.30,
+0.30 and 0.40 where ``cire`` has 0.325, 0.325 and 0.35.
+
+Pins keep their edges and their order. ``scripts/pin_table_level.py`` writes the pin table
+of ``cire4`` from that of ``cire``: a pin within 100 um of a corner keeps its distance from
+it, and every other pin keeps its share of its edge, on a track of its own layer.
+``clk_core`` enters at the southwest corner. Spares stand in 14 clusters of 32 cells (448,
+about 0.5% of the placed cells): two up each channel, one up the west and one up the east
+band, one under and one over each channel.
 
 Clock tree of ``cire4``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-This part will give the clock tree of ``cire4`` on its own die, with its stages, insertion
-delay and skew against the requirements.
+The tree is that of ``cire`` on the smaller die. The trunk runs from the southwest corner
+along the middle of the south band to the middle of the core, where it splits to one spine
+tap in each channel, and every ``clk_core`` sink hangs from the spine of its nearest
+channel. The trunk and spines are built from ``sg13g2_buf_16`` on the top two signal
+layers with double width and spacing.
+
+Release 2.0 spends 43 mW of its 141.6 mW in clock buffers, 5,647 of them
+``sg13g2_buf_16``, most behind clock gates that drive from 16 to 500 flops. In ``cire4``
+the trees behind the gates and the ``hclk`` tree are built from ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` with an ``sg13g2_buf_4`` root, and only the spine
+trees keep ``sg13g2_buf_8`` and ``sg13g2_buf_16``. The targets are those of ``cire``:
+insertion at most 3.0 ns from the southwest entry, and the spread from the earliest early
+to the latest late arrival with derates at most 0.6 ns, which we hold with at least 50 ps
+of margin.
 
 Verification
 ------------

@@ -1,3 +1,7 @@
+`ifndef CIRE_DUT
+`define CIRE_DUT cire
+`endif
+
 module cire_irq_tb;
 
   // PORTS
@@ -28,7 +32,7 @@ module cire_irq_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  cire dut (
+  `CIRE_DUT dut (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
     .hclk          (hclk),
@@ -58,6 +62,7 @@ module cire_irq_tb;
   );
 
   // REGISTER MAP
+  localparam logic [11:0] A_ID      = 12'h000;
   localparam logic [11:0] A_CONTROL = 12'h004;
   localparam logic [11:0] A_STATUS  = 12'h008;
   localparam logic [11:0] A_CONFIG  = 12'h00C;
@@ -96,6 +101,8 @@ module cire_irq_tb;
   longint      cycle = 0;
   longint      hedge = 0;                 // hclk rising edges so far
   longint      watchdog_cycles = 0;
+  longint      watchdog_eight_lanes = 0;
+  int          lanes = 0;                 // from ID, read in power_on
   bit          started = 1'b0;
   bit          monitors_on = 1'b0;
   int unsigned random_state = 32'h1;
@@ -110,6 +117,18 @@ module cire_irq_tb;
 
   function automatic int random_range(int low, int high);
     return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  // LANE-DEPENDENT BOUNDS
+  // Bounds that follow the event or pass time are stated for eight lanes and scaled to the lanes
+  // read from ID.
+  function automatic longint lane_scaled(longint eight_lane_cycles);
+    return eight_lane_cycles * 8 / lanes;
+  endfunction
+
+  // One event period and 176 cycles: 1,200 at eight lanes, 2,224 at four.
+  function automatic int settle_cycles();
+    return 8192 / lanes + 176;
   endfunction
 
   // REPORTING
@@ -308,8 +327,11 @@ module cire_irq_tb;
     end
   end
 
-  task automatic wait_results(int count, longint limit);
+  // The limit is given for eight lanes.
+  task automatic wait_results(int count, longint eight_lane_limit);
     longint start;
+    longint limit;
+    limit = lane_scaled(eight_lane_limit);
     start = cycle;
     while (results_done < count && cycle - start < limit) @(posedge clk_core);
     if (results_done < count) fail($sformatf("no result after %0d cycles", limit));
@@ -630,6 +652,43 @@ module cire_irq_tb;
     if (status[0]) fail("ENGINE_BUSY did not fall");
   endtask
 
+  // Every lane-dependent bound follows the lane count in ID, so a run stops here without 4 or 8
+  // lanes. This read drives the bus itself and draws no random numbers, and it ends within the
+  // frame clear, so a run that waits for the clear goes on exactly as without it.
+  task automatic read_lanes();
+    logic [31:0] id;
+    int waits;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = A_ID;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    bus_ready = 1'b1;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    waits = 0;
+    while (!ahb_hreadyout && waits < 400) begin
+      bus_ready = 1'b0;
+      waits++;
+      @(negedge hclk);
+    end
+    bus_ready = 1'b1;
+    id = ahb_hrdata;
+    if (!ahb_hreadyout || ahb_hresp) begin
+      fail($sformatf("ID read for the lane count: HREADYOUT %b, HRESP %b after %0d wait states", ahb_hreadyout,
+                     ahb_hresp, waits));
+      finish();
+    end
+    lanes = int'(id[7:0]);
+    if (lanes != 4 && lanes != 8) begin
+      fail($sformatf("ID reads %08h, a lane count of neither 4 nor 8", id));
+      finish();
+    end
+    watchdog_cycles = lane_scaled(watchdog_eight_lanes);
+  endtask
+
   // Random inputs and no checks until both resets have acted, since the block starts from any state.
   task automatic power_on(bit wait_clear);
     monitors_on = 1'b0;
@@ -675,6 +734,7 @@ module cire_irq_tb;
       end
     join
     repeat (6) @(negedge hclk);
+    read_lanes();
     if (wait_clear) wait_core_ready();
   endtask
 
@@ -975,7 +1035,7 @@ module cire_irq_tb;
     first = int'(rec(1, R_EVENT_START));
     for (int n = 0; n < int'(rec(1, R_EVENT_COUNT)); n++) send_event(events_mem[first + n]);
     events_idle();
-    repeat (1200) @(posedge clk_core);
+    repeat (settle_cycles()) @(posedge clk_core);
     model_frame = 1;
     header_frame_number = 16'd1;
     header_iterations = 16'(rec(1, R_ITERATIONS));
@@ -983,7 +1043,7 @@ module cire_irq_tb;
     access_then_irq(A_CONTROL, 1'b1, 32'h1, 32'h6, "accepted CLOSE", address_edge, end_edge);
     close_cycle = cycle;
     set_rule(RULE_ANY, "");
-    while (!irq && cycle < 64'd100_000) @(negedge hclk);
+    while (!irq && cycle < lane_scaled(100_000)) @(negedge hclk);
     if (!irq) fail("irq did not rise for the ratio saturation");
     else note($sformatf("irq rose for the ratio saturation %0d cycles after the CLOSE", cycle - close_cycle));
     if (results_done != 0 || beat_index != 0) fail("the result was sent before the ratio saturation flagged");
@@ -1113,10 +1173,9 @@ module cire_irq_tb;
     wait_core_ready();
   endtask
 
-  // Runs outside sign-off: 65,538 events of full weight take about 67 million cycles.
-  // Every pixel saturates on the last event, so its flag keeps setting until that event has
-  // left the rasterizer, and the clear waits for that.
-  localparam int RASTER_SETTLE = 4096;
+  // Runs outside sign-off: 65,538 events of full weight take about 67 million cycles at eight
+  // lanes. Every pixel saturates on the last event, so its flag keeps setting until that event has
+  // left the rasterizer, and the checks after an event wait four event periods for that.
 
   task automatic test_frame_saturation();
     longint data_end;
@@ -1143,7 +1202,7 @@ module cire_irq_tb;
       @(negedge clk_core);
     end
     events_idle();
-    repeat (RASTER_SETTLE) @(posedge clk_core);
+    repeat (lane_scaled(4096)) @(posedge clk_core);
     irq_check(32'h4, "IRQ after 65,537 events");
     status_check(32'h0, ST_ALL, "STATUS after 65,537 events");
 
@@ -1151,7 +1210,7 @@ module cire_irq_tb;
     set_rule(RULE_ANY, "");
     send_event(events_mem[int'(rec(0, R_EVENT_START))]);
     events_idle();
-    repeat (RASTER_SETTLE) @(posedge clk_core);
+    repeat (lane_scaled(4096)) @(posedge clk_core);
     set_rule(RULE_HIGH, "frame saturation flagged and enabled");
     irq_check(32'hC, "IRQ after the saturating event");
     status_check(ST_FRAME_SATURATED, ST_ALL, "STATUS after the saturating event");
@@ -1206,7 +1265,8 @@ module cire_irq_tb;
     random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1234_5677;
     if (random_state == 0) random_state = 32'h1;
     ahb_idle();
-    watchdog_cycles = (test == "frame_saturation") ? 64'd70_000_000 : 64'd120_000;
+    watchdog_eight_lanes = (test == "frame_saturation") ? 64'd70_000_000 : 64'd120_000;
+    watchdog_cycles = watchdog_eight_lanes;
     note($sformatf("test %s seed %0d", test, seed));
     case (test)
       "register", "sources", "ratio", "core_reset", "hreset", "frame_saturation": started = 1'b1;
