@@ -113,6 +113,28 @@ reads LANES.
 The divider and the post unit are shared by all lanes and keep their rate. A finished
 group reaches them half as often, so their duty halves.
 
+The four-lane registers sit in generate branches named ``g_half``, which do not exist at
+eight lanes, so the eight-lane block keeps release 2.1's registers and names. The branch
+``g_window_half`` at the top holds only the window multiplexer.
+
+=======================================  ====  ==========================================================
+register                                 bits  function
+=======================================  ====  ==========================================================
+``u_accum.grp_half``                     1     half bit of the group broadcast, toggled in every slot
+                                               (declared beside the broadcast, written only in
+                                               ``g_half``, and a constant 0 at eight lanes)
+``u_accum.g_half.tag_half``              15    half bit down the accumulation pipeline, for the bank
+                                               selection and the read-data half select
+``g_lane[l].u_lane.g_half.col_half``     1     half bit in the column read stage of each lane
+``u_rl_seq.g_half.tap_half``             1     half of the tap being issued
+``u_rl_seq.g_half.tok_half``             8     half bit down the tap pipeline, to the window select
+                                               (stage 5) and the post unit's capture (stage 8)
+=======================================  ====  ==========================================================
+
+At four lanes the last taps of two capture units stand at least four cycles apart, since
+the post unit serializes four pixels a capture, and the closed-frame read for the divider
+lasts four cycles.
+
 The four-lane logic sits in ``LANES == 4`` generate branches, so that LANES = 8
 elaborates exactly the registers and logic of release 2.1 with their names. The proofs
 that pair release 2.1's layout and its metal change with the RTL register by register
