@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

@@ -49,7 +49,8 @@ set footprint [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
 set file [open $::env(CIRE_VIEW)]
 set model [read $file]
 close $file
-if {![regsub "(cell \\(\"$design_top\"\\) \\{\\s*area : )\[0-9.\]+;" $model "\\1$footprint;" model]} {
+set area_pattern [string map [list NAME $design_top] {(cell \("NAME"\) \{\s*area : )[0-9.]+;}]
+if {![regsub $area_pattern $model "\\1$footprint;" model]} {
   error "hand-off: no area line in the cell group of $::env(CIRE_VIEW)"
 }
 set file [open $::env(CIRE_VIEW) w]
