@@ -240,7 +240,7 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py $< $(TOP) $@ > $(FINAL)/gds_merge.log 2>&1 || { tail -5 $(FINAL)/gds_merge.log; exit 1; }
 
 signoff:
-	bash scripts/signoff.sh
+	env LEVEL=$(LEVEL) bash scripts/signoff.sh
 
 # CI
 # The flow runs at full size as far as its stage scripts reach (through routing once they

@@ -138,6 +138,36 @@ proc assign_trunk_rule {} {
 }
 assign_trunk_rule
 
+# SPINE REPEATERS
+# A spine is a long wire into the one gate of its tree's root, and a piece of it that joins
+# its driver only on Metal5 breaks the antenna rule on Metal4 beyond about 360 um into an
+# sg13g2_buf_8. The antenna repair would then hang a diode on it, whose pin has no room
+# for a via stack. Where the channels are long against the core, repeaters stand evenly
+# up each spine and its root is a trunk buffer.
+if {$clock_spine_repeaters > 0} {
+  foreach tap $tap_nets {
+    set loads [lsearch -all -inline -not -exact [$tap getITerms] [$tap getFirstOutput]]
+    if {[llength $loads] != 1} {
+      error "spine net [$tap getName] drives [llength $loads] pins, expected its tree's root"
+    }
+    set from [[[$tap getFirstOutput] getInst] getBBox]
+    set to [[[lindex $loads 0] getInst] getBBox]
+    set from_x [expr {([$from xMin] + [$from xMax]) / 2.0 / $dbu}]
+    set from_y [expr {([$from yMin] + [$from yMax]) / 2.0 / $dbu}]
+    set to_x [expr {([$to xMin] + [$to xMax]) / 2.0 / $dbu}]
+    set to_y [expr {([$to yMin] + [$to yMax]) / 2.0 / $dbu}]
+    for {set i 1} {$i <= $clock_spine_repeaters} {incr i} {
+      set share [expr {double($i) / ($clock_spine_repeaters + 1)}]
+      set name clk_trunk_repeater[lsearch $tap_nets $tap]_$i
+      insert_buffer -buffer_cell $clock_trunk_buffer -net [$tap getName] \
+        -location [list [expr {$from_x + ($to_x - $from_x) * $share}] [expr {$from_y + ($to_y - $from_y) * $share}]] \
+        -buffer_name $name -net_name $name
+    }
+    [[lindex $loads 0] getInst] swapMaster $trunk_master
+  }
+  assign_trunk_rule
+}
+
 # SPINE BALANCE
 # Each spine's tree has its own depth, so the spines whose sinks are clocked early get trunk
 # buffers ahead of their tree until the middles of all spines' arrival ranges line up. The
@@ -188,7 +218,7 @@ foreach tap $tap_nets {
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   set order [lsort -real -indices $arrivals]
   lappend extremes [list [lindex $pins [lindex $order 0]] [lindex $pins [lindex $order end]]]
-  lappend feeds [$tap getName]
+  lappend feeds [[[[$block findInst clk_spine_[llength $feeds]] findITerm X] getNet] getName]
 }
 set spine_delays [lrepeat [llength $tap_nets] 0]
 set stage_delay 0.12

@@ -61,6 +61,7 @@ set spare_tie_fanout           8          ;# the constraints' fanout limit
 set clock_trunk_buffer         sg13g2_buf_16
 set clock_trunk_stage_length   1500.0     ;# um between trunk buffers; wide Metal5 adds little delay
 set clock_branch_stages        1          ;# the split net drives the spine taps
+set clock_spine_repeaters      0          ;# buffers up each spine, between its tap and its tree
 set clock_root_buffer          sg13g2_buf_8
 set clock_gate_cell            sg13g2_slgcp_1
 set clock_buffers              {sg13g2_buf_8 sg13g2_buf_16}

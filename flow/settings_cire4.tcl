@@ -25,5 +25,10 @@ set spare_side_clusters        1
 set clock_gated_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_gated_root_buffer    sg13g2_buf_4
 
+# The spines of the first full passes took antenna diodes at the route stage, whose pins
+# have no room for a via stack, and dropped below Metal4 there. Two repeaters up each spine
+# and a trunk buffer at its root keep every piece under the rule.
+set clock_spine_repeaters      2
+
 # PINS
 set pin_table_file             pins_cire4.tsv

@@ -21,16 +21,27 @@ step() {
   fi
 }
 
-step build make final equivalence patch-equivalence metal-equivalence
+# LEVEL=cire4 builds and signs off the four-lane level.
+level=${LEVEL:-cire}
+if [ "$level" = cire ]; then
+  step build make final equivalence patch-equivalence metal-equivalence
+  out=build/signoff/cire
+else
+  step build make LEVEL="$level" final equivalence ci-equivalence
+  out=build/$level/signoff/$level
+fi
 # SIGNOFF_FLAGS may add --record, for the run that renews runs/signoff.csv.
-step signoff signoff run signoff/cire.toml --out build/signoff/cire ${SIGNOFF_FLAGS:-}
-step handoff-and-scan-shift make handoff
-step clock make check-clock
-step scan-enable make check-scan-enable
-step compliance make check-compliance
-step utilization make check-utilization
-step lef-tracks make check-lef
-step four-state make check-fourstate
+step signoff signoff run "signoff/$level.toml" --out "$out" ${SIGNOFF_FLAGS:-}
+step handoff-and-scan-shift make LEVEL="$level" handoff
+step clock make LEVEL="$level" check-clock
+step scan-enable make LEVEL="$level" check-scan-enable
+step compliance make LEVEL="$level" check-compliance
+step utilization make LEVEL="$level" check-utilization
+step lef-tracks make LEVEL="$level" check-lef
+step four-state make LEVEL="$level" check-fourstate
+if [ "$level" != cire ]; then
+  step power-breakdown make LEVEL="$level" power-breakdown
+fi
 
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"
