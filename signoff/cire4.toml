@@ -6,6 +6,14 @@ synth = "build/cire4/synth/cire4.v"
 def = "build/cire4/final/cire4.def"
 gds = "build/cire4/final/cire4.gds"
 
+# OUTLINE
+# Fixed at cire4's RTL freeze: 61% starting utilization at 1.4:1 over its first synthesis
+# (Specification, section Floorplan of cire4). The locked limits do not carry it yet.
+[[goal]]
+figure = "die_area_um2"
+min = 5381000
+max = 5388000
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
