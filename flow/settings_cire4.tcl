@@ -21,7 +21,8 @@ set spare_side_clusters        1
 
 # CLOCK TREE
 # The trees behind the clock gates drive 16 to 500 flops each and hclk about 600, so they
-# are built from the smaller buffers; the spine trees keep the strong ones.
+# are asked for the smaller buffers. The tree builder still sizes its cells by load against
+# its own slew aim, and most came out as sg13g2_buf_16 (4,535 of 5,540 in run 25).
 set clock_gated_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_gated_root_buffer    sg13g2_buf_4
 
@@ -29,6 +30,12 @@ set clock_gated_root_buffer    sg13g2_buf_4
 # have no room for a via stack, and dropped below Metal4 there. Two repeaters up each spine
 # and a trunk buffer at its root keep every piece under the rule.
 set clock_spine_repeaters      2
+
+# The first full pass read the clk_core spread with derates at 0.586 ns on the hand-off
+# parasitics, inside 0.6 ns but short of the 50 ps margin, with 0.303 ns of skew. The ECO
+# stage's gate balance then moved two gates within a window of 0.24 ns, so the window
+# narrows to bring more gated branches to the middle.
+set clock_gate_window          0.16
 
 # PINS
 set pin_table_file             pins_cire4.tsv

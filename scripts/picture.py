@@ -331,7 +331,9 @@ if change_cells:
 row = um(118)
 left = die_box.right + um(120)
 y = die_box.top - row // 2
-entries = [(name, shapes) for (name, _, _), shapes in zip(units, unit_shapes)]
+# A unit with no cells, such as lanes 4 to 7 at four lanes, has no entry.
+entries = [(name, shapes) for index, ((name, _, _), shapes) in enumerate(zip(units, unit_shapes))
+           if index in unit.values()]
 entries += [("clock buffers, other", other_shapes), ("SRAM: A, B frame,", macro_shapes)]
 for name, shapes in entries:
     shapes.insert(db.Box(left, y - um(35), left + um(70), y + um(35)))

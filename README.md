@@ -7,6 +7,13 @@ goes on in the other. The result leaves on a 64-bit valid/ready link, and a 32-b
 AHB-Lite slave on its own clock sets it up. The block is one flat level on IHP SG13G2 at
 125 MHz, with 13 single-port SRAMs from the kit.
 
+The same RTL builds two levels:
+
+| level | lanes | top | state |
+|---|---|---|---|
+| `cire` | 8 | `cire` | release 2.1, signed off (runs 21, 22), and again at the two-level RTL (run 24) |
+| `cire4` | 4 | `cire4`, the block at LANES = 4 | RTL frozen, first full pass to GDS and whole sign-off (run 25, see below) |
+
 <img src="doc/layout.png" width="640" alt="routed cire: placed cells by unit, SRAM columns, the clk_core trunk and the spares of release 2.1">
 
 The routed block of release 2.1 (`make picture` on the layout of run 21): placed cells
@@ -24,7 +31,12 @@ outline, and every project script passes, with the compliance report at zero for
 three rules (run 21, recorded with `--record`). The kit's extra DRC rules found no marker
 on the same layout (run 20). Releases are below.
 
-## Targets
+The RTL now serves both levels. In a clean checkout of commit `e9fccad`, `make signoff`
+gives SIGNOFF PASS at `cire` again, on release 2.1's layout with every figure of run 21,
+and the metal equivalence, the lockstep against release 2.1's RTL and every project check
+pass (run 24).
+
+## Targets of `cire`
 
 Figures are from run 21 (a clean checkout of commit `7a35cb8`, sign-off with `--record`)
 unless the run column says otherwise. Run 17 gives release 2.0's; where the two differ,
@@ -56,6 +68,42 @@ The locked planned size of 210,000 cells is set at twice the requirements' estim
 sign-off's size check passes. The 110,096 synthesized cells of release 2.0 are 5% over the
 estimate, most of it in the lanes' arithmetic and the tables' read multiplexers.
 
+## Level `cire4`
+
+<img src="doc/layout_cire4.png" width="640" alt="routed cire4: placed cells by unit, SRAM columns and the clk_core trunk">
+
+The routed four-lane level (`make LEVEL=cire4 picture`, run 25): the macro columns of
+`cire` on a die of 2,739.36 x 1,965.60 um, a south band of 120 um with the clock trunk, a
+north band of 226 um with the AHB-Lite slave and the row table, and channels of 414, 414
+and 552 um, the widest for the deconvolution slice (Specification, section Floorplan of
+`cire4`). Each `clk_core` spine carries two repeaters.
+
+`make LEVEL=cire4 signoff` in a clean checkout of commit `20f2b12` built the level from
+RTL to GDS and ran the whole sign-off of `signoff/cire4.toml`, every mode and corner, and
+every project check (run 25). Every sign-off check passed but `record`, which asks for a
+first run with `--record`; the record run is listed below. The figures:
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup, three modes, three corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.265 ns (func, slow); +6.489 ns (shift, capture) | 25, sign-off `slack` |
+| hold, three modes, three corners | met | +0.100 ns (fast), +0.324 ns (slow) | 25, sign-off `slack` |
+| port budgets | as `cire` | constrained as given, met | 25, sign-off `sdc`, `slack` |
+| throughput | one event per 8,192/LANES cycles | 2,048 cycles at 4 lanes (`FIGURE event_cycles`, `FIGURE lanes 4`); the limit's product 8,192 | 25, bench `+test=workload` |
+| Richardson-Lucy pass at K = 15 | about 230,400 cycles at 4 lanes; product with the lanes at most 937,280 | 230,669 cycles, product 922,676 | 25, bench `+test=k15` |
+| size | about 70,000 instances (estimate), planned size 140,000 | 76,306 cells synthesized (Specification gives the cause); 100,625 placed, with 448 spare cells | 23, 25 |
+| outline | 1.4:1, 61% at the start, fixed at freeze | 2,739.36 x 1,965.60 um (5,384,486 um2), 72.7% routed | 25, sign-off `goals` |
+| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.682 ns | 25, `make LEVEL=cire4 check-clock` |
+| `clk_core` spread, earliest early to latest late with derates | at most 0.6 ns with 50 ps of margin | CLOCK_SPREAD | CLOCK_RUN |
+| clock pin slew at typical | at most 150 ps | 32.2 ps | 25, sign-off `clocks` |
+| static IR drop | at most 3% per rail | 0.32% | 25, sign-off `ir` |
+| compliance: trunk below Metal4, reserved Metal5 tracks, unpadded cells | 0, 0, 0 | 0, 0, 0 (1,760 trunk nets) | 25, `make LEVEL=cire4 check-compliance` |
+| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean | 25, sign-off `drc`, `lvs` |
+| function checks | bench, coverage, mutants | 12 runs and the 5 error interrupt runs pass; lines 99.9%, branches 98.5%; mutants 90% and control 100% caught | 25, sign-off |
+| power on the workload | (release 2.1: 141.6 mW) | 112.8 mW: clock 33.8, sequential 37.0, combinational 10.1, SRAM 31.9 mW | 25, sign-off `power`, `make LEVEL=cire4 power-breakdown` |
+
+The clock buffers take 33.1 mW, 29.4% of the power (43 mW and 31% in release 2.0). The
+trees behind the clock gates are built from the smaller buffers in `cire4`.
+
 ## RTL freeze
 
 The RTL was frozen at commit `c26ed0d` and reopened for release 2.0, because the power
@@ -68,8 +116,23 @@ again at commit `29c8a3e` for release 2.0.
 It was reopened once more for release 2.1, to add an error interrupt (IRQ bits 2 and 3,
 Interface, section IRQ bits): STATUS errors could be seen only by polling over the bus.
 The change went into the Specification and a fresh review first (Design review, rows ER1
-to ER20), and the RTL is frozen again as of commit `42f1bfb`; no file under `rtl/` has
-changed since. Release 2.1 is made in the metal layers of release 2.0's layout, so the
+to ER20), and the RTL was frozen again as of commit `42f1bfb`.
+
+It was reopened for the four-lane level `cire4`, which a lower-cost camera takes: the
+accumulation control, the sequencer, the rasterizer lane's column table, the post unit's
+capture and the window select assumed eight lanes (design review, rows D1 to D4). The
+four-lane logic went into `LANES == 4` generate branches, so that the eight-lane block
+keeps release 2.1's registers with their names, and the RTL of both levels is frozen as of
+commit `296f447`; no file under `rtl/` has changed since. At eight lanes it is shown
+equal to release 2.1's by a strict proof of the synthesized netlists, by the lockstep
+(17 runs) and by run 24.
+
+**RTL freeze of `cire4`:** commit `296f447`. Its outline, from its first synthesis
+(3,196,636 um2 of cells and macros) at 61% starting utilization and 1.4:1, is a core of
+2,708.64 x 1,935.36 um and a die of 2,739.36 x 1,965.60 um, 5,384,486 um2, 1,170
+reserved pitches high, fixed in `flow/settings_cire4.tcl` and held by the outline goal in
+`signoff/cire4.toml`. After the freeze an RTL change needs a reason from a report, a
+review or a failing test. Release 2.1 is made in the metal layers of release 2.0's layout, so the
 flow from RTL (`make layout`) stays for the next full release and runs in CI, but is not
 what is released.
 
@@ -81,7 +144,20 @@ review or a failing test.
 
 ## Status
 
-Closed:
+Closed for both levels:
+
+* LANES in {4, 8} from one RTL, with the Specification, the Interface (event period
+  8,192/LANES, CLOSE-to-swap bound 8,192/LANES + 76 cycles, ID[7:0] = LANES) and design
+  review rows D1 to D4 written first.
+* One bench source for both levels: its dut comes from the level's design description
+  (`CIRE_DUT`), and every lane-dependent bound follows the lanes read from ID. On `cire`
+  every run prints release 2.1's figures; on `cire4` every run passes with every result
+  beat equal to the model's, 2,048 cycles per event and 230,669 per pass at K = 15 (run
+  25). The error interrupt bench, the table bench, the four-state reset simulation and
+  the scan shift simulation run on both levels, and the 67- and 134-million-cycle
+  `frame_saturation` runs passed at both lane counts outside sign-off.
+
+Closed for `cire`:
 
 * Specification (`doc/specification.rst`, `doc/interface.rst`, `doc/arithmetic.rst`),
   integration notes and the design review (`doc/design_review.rst`), including reviews of
@@ -113,10 +189,10 @@ Closed:
   repair (Integration notes, section Spare cells).
 * A whole sign-off run from a clean checkout: SIGNOFF PASS, 31 checks, and every project
   check passed (run 21, commit `7a35cb8`); the release run on commit `739d195`: SIGNOFF
-  PASS, 32 checks (run 22).
-* CI (`.ci/run` in a clean clone of `ccb0783` with an empty `HOME`): 16 passed, 0 failed.
-  The later commits change documents, run records, the picture and the change script's
-  own record of lengths (its DEF is unchanged).
+  PASS, 32 checks (run 22); at the two-level RTL, SIGNOFF PASS, 32 checks, with the same
+  figures (run 24).
+* CI of both levels (`.ci/run` in a clean clone of `20f2b12` with an empty `HOME`): 26
+  passed, 0 failed, in 25 minutes.
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
   CI.
 * The project's own checks (floorplan, flow gate, clock, scan enable timing, utilization,
@@ -127,7 +203,28 @@ Closed:
   Liberty and SPEF per corner, SDC per mode and corner; see Integration notes, section
   Hand-off views.
 
-Open:
+Open for `cire4` (run 25 unless said otherwise):
+
+* `CLOCK_OPEN`
+* Placed timing before the clock tree is -0.595 ns at the slow corner, 7.4% of the
+  period, against the aim of about 5% (release 2.0's flow read -0.527 ns at the same
+  stage). The worst paths start at rasterizer lane registers whose outputs drive a long
+  unbuffered wire at placement (0.21 pF, 1.3 ns slew). The clock tree stage meets setup
+  (+0.019 ns) and the routed block +0.265 ns, so no RTL change was made for it.
+* Global routing in the route stage leaves 120 gcell edges over capacity (at most 3
+  tracks), where the plan asked for none; detailed routing clears them with no
+  violation, as it did for release 2.0's 108. The tightest area lies in the deconvolution
+  channel beside the work banks.
+* The outline goal stands in `signoff/cire4.toml`; the locked limits of `cire4` do not
+  carry it yet.
+* Sign-off of `cire4` lists no faults: the seven faults of the error interrupt run on
+  `cire`, whose RTL the two levels share.
+* Three mutants of the `cire4` draw survive (27 of 30 caught; control logic 20 of 20),
+  above the bar.
+* The extra DRC rules, hand-off views beyond those that the checks use, and a release run
+  were not run for `cire4`; its closure and release are later work.
+
+Open for `cire`:
 
 * The `clk_core` spread from the earliest early to the latest late arrival with derates is
   0.589 ns against 0.6 ns, 11 ps of margin. The ECO stage balances the gated branches on
@@ -135,8 +232,6 @@ Open:
   parasitics on which the target is checked.
 * A release run leaves the kit's extra DRC rules out at this size; they ran on release
   2.1's layout as a run of their own (run 20, 2.4 hours).
-* LANES = 4 is not available: the accumulation control and the sequencer are written for
-  eight lanes.
 * The lanes' registers are not fenced beside their banks. The trial on the gated netlist
   cost 4 to 11% more wire for little insertion (run 16).
 * `scan_en` reaches the flops through a chain of small buffers rather than a tree; its
@@ -284,7 +379,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's function checks with mutants, coverage and the faults of
+It runs the steps of the two levels side by side. For `cire4`: sign-off's function checks
+with mutants and coverage, the error interrupt and table benches, synthesis, `signoff run
+--early` on the netlist and on the placed DEF, the flow at full size through the ECO stage,
+the floorplan check, the flow gate and the equivalence of the last netlist. For `cire` it
+runs sign-off's function checks with mutants, coverage and the faults of
 `tests/faults`, the error interrupt bench, the table bench and the lockstep against
 release 2.0 (which, like the base layout, needs the history of a full clone), synthesis,
 the release 2.0 base layout from its commit, the metal-only change, the equivalence of
@@ -294,8 +393,12 @@ DEF, the flow from RTL at full size through the ECO stage, the floorplan check, 
 gate and the equivalence of its last netlist, and ends with a count of passed and failed
 steps.
 
+A clean clone of commit `20f2b12` ran `.ci/run` with an empty `HOME` in 1,517 s (25
+minutes): 26 passed, 0 failed.
+
 `make signoff` builds the block from a clean checkout to GDS, runs the whole sign-off and
-every project check, and builds the hand-off views; `SIGNOFF_FLAGS=--record` renews
+every project check, and builds the hand-off views; `make LEVEL=cire4 signoff` does the same
+for the four-lane level, with its power breakdown; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. The released block is built as `make base` (release 2.0's routed
 layout from commit `ef2e364`, checked against the DEF that run 18 signed off), then
 `make metal` (the change of `flow/metal_change.tcl`, spliced by `scripts/splice_def.py`).
@@ -315,11 +418,12 @@ open flow's IHP platform files at `$FLOW_HOME` (extraction rules and KLayout lay
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file; `cire4.sv` is the four-lane top |
+| `designs/` | the design description of `cire4` (`design.json` is `cire`'s) |
 | `tb/`, `tests/` | locked testbench and cases, error interrupt bench, table bench, port trace, four-state and scan shift benches, faults of the 2.1 RTL, open-item list (`tb/pending`) |
 | `model/` | reference model and case generator |
 | `constraints/` | the SDC for synthesis, layout and the three sign-off modes |
-| `flow/` | layout stages: rules, floorplan, grid, placement, clock tree, routing, ECO; the metal-only change of release 2.1 and its register list |
+| `flow/` | layout stages: rules, floorplan, grid, placement, clock tree, routing, ECO; settings of each level (`settings.tcl`, `settings_cire4.tcl`) and pin tables; the metal-only change of release 2.1 and its register list |
 | `scripts/` | the project's own checks, view writers, GDS merge, picture, CI steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, grid feed points |
