@@ -54,6 +54,17 @@ defines = { CIRE_DUT = "cire4" }
 timescale = "1ns/1ps"
 plusargs = ["+test=register +seed=1", "+test=sources +seed=2", "+test=ratio +seed=3", "+test=core_reset +seed=4", "+test=hreset +seed=5"]
 
+# FRAME MAXIMUM BENCH
+# Frames whose largest pixel lies in each write slot of a group with the runner-up in its
+# neighbour, against the model, so that every branch of the frame maximum's compare tree
+# decides FRAME_MAX and the result.
+[[extra_bench]]
+top = "cire_mutant_tb"
+files = ["tb/cire_mutant_tb.sv"]
+defines = { CIRE_DUT = "cire4" }
+timescale = "1ns/1ps"
+plusargs = ["+case=max_slot0 +seed=1", "+case=max_slot1 +seed=2", "+case=max_slot2 +seed=3", "+case=max_slot3 +seed=4", "+case=max_slot4 +seed=5", "+case=max_slot5 +seed=6", "+case=max_slot6 +seed=7", "+case=max_slot7 +seed=8"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
