@@ -937,10 +937,23 @@ Release 2.0 spends 43 mW of its 141.6 mW in clock buffers, 5,647 of them
 ``sg13g2_buf_16``, most behind clock gates that drive from 16 to 500 flops. In ``cire4``
 the trees behind the gates and the ``hclk`` tree are built from ``sg13g2_buf_2``,
 ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with an ``sg13g2_buf_4`` root, and only the spine
-trees keep ``sg13g2_buf_8`` and ``sg13g2_buf_16``. The targets are those of ``cire``:
-insertion at most 3.0 ns from the southwest entry, and the spread from the earliest early
-to the latest late arrival with derates at most 0.6 ns, which we hold with at least 50 ps
-of margin.
+trees keep ``sg13g2_buf_8`` and ``sg13g2_buf_16``. The tree builder sizes its cells by load
+against its own slew aim, though, and 4,535 of the 5,540 tree buffers of run 25 are
+``sg13g2_buf_16``, so the list saved little. The clock buffers take 33.1 mW of 112.8 mW.
+
+A spine is a 1,140 um wire into the one gate at the root of its tree. The kit's LEF allows
+a cumulative area ratio of 200 on a gate whose driver is not yet joined, so a piece of
+double-width Metal4 longer than about 360 um into an ``sg13g2_buf_8`` breaks the antenna
+rule wherever the route joins the driver only on Metal5. The router's repair then hangs a
+diode on the spine, and a diode's pin has no room for a via stack. Two repeaters
+(``sg13g2_buf_16``) therefore stand evenly up each spine, and the root is a trunk buffer,
+so every piece stays under the rule.
+
+The targets are those of ``cire``: insertion at most 3.0 ns from the southwest entry, and
+the spread from the earliest early to the latest late arrival with derates at most
+0.6 ns, with at least 50 ps of margin. The ECO stage balances the gated branches within a
+window of 0.16 ns (0.24 ns in ``cire``). Insertion is 2.673 ns and the spread with derates
+0.557 ns, 43 ps inside the target, 7 ps short of the margin (runs 26 and 28).
 
 Verification
 ------------

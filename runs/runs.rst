@@ -237,10 +237,80 @@ figures are in the records.
      - 0
      - 6.32, 71.0%
 
+   * - 23 cire4 first synthesis
+     - ``296f447``
+     - synthesis of ``cire4``: 76,306 cells, outline derived
+     - +0.22 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 3.20 mm2 of cells and macros
+   * - 24 cire sign-off at the two-level RTL
+     - ``e9fccad``
+     - clean checkout: ``make signoff``, SIGNOFF PASS, 32 checks; hand-off rerun at
+       ``c8934c7`` after a fix of the Liberty writer
+     - +0.492 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - -
+     - 0
+     - 6.32, 71.0%
+   * - 25 cire4 first full pass
+     - ``20f2b12``
+     - clean checkout: ``make LEVEL=cire4 signoff``, ECO, GDS, whole sign-off: every check
+       but ``record`` passed
+     - +0.265 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 120
+     - 0
+     - 5.24, 72.7%
+   * - 26 cire4 gate balance window 0.16 ns
+     - ``20f2b12`` and the setting
+     - ECO; ``clk_core`` spread with derates 0.557 ns
+     - +0.242
+     - 0
+     - +0.101
+     - 120
+     - 0
+     - 5.24
+   * - 27 cire4 leaf skew share 0.10 ns
+     - ``20f2b12`` and the settings
+     - stopped in the ECO stage (trunk pin without room)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5.24
+
+   * - 28 cire4 sign-off of record
+     - ``06ddbbe``
+     - clean checkout: ``make LEVEL=cire4 signoff`` with ``--record``, 10 passed, SIGNOFF
+       PASS, 29 checks
+     - +0.264 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 120
+     - 0
+     - 5.24, 72.8%
+   * - 29 cire4 frame maximum bench
+     - ``825330e``
+     - ``--only design,bench,mutants,coverage``: mutants 28 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
 ``09_extra_rules.rst``, ``10_clean_signoff.rst``, ``11_signoff_of_record.rst``,
 ``12_release.rst``, ``13_extra_rules.rst``, ``14_release.rst``, ``15_power_baseline.rst``, ``16_lane_regions.rst``, ``17_gated_signoff.rst``, ``18_release.rst``, ``19_metal_change_trial.rst``,
-``20_extra_rules.rst``, ``21_release_2_1_signoff.rst``, ``22_release.rst``, and
+``20_extra_rules.rst``, ``21_release_2_1_signoff.rst``, ``22_release.rst``,
+``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
+``26_cire4_clock_spread.rst``, ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``, and
 ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.

@@ -12,7 +12,7 @@ The same RTL builds two levels:
 | level | lanes | top | state |
 |---|---|---|---|
 | `cire` | 8 | `cire` | release 2.1, signed off (runs 21, 22), and again at the two-level RTL (run 24) |
-| `cire4` | 4 | `cire4`, the block at LANES = 4 | RTL frozen, first full pass to GDS and whole sign-off (run 25, see below) |
+| `cire4` | 4 | `cire4`, the block at LANES = 4 | RTL frozen; first full pass to GDS; whole sign-off SIGNOFF PASS (run 28), one clock margin short (see below); not released |
 
 <img src="doc/layout.png" width="640" alt="routed cire: placed cells by unit, SRAM columns, the clk_core trunk and the spares of release 2.1">
 
@@ -72,37 +72,43 @@ estimate, most of it in the lanes' arithmetic and the tables' read multiplexers.
 
 <img src="doc/layout_cire4.png" width="640" alt="routed cire4: placed cells by unit, SRAM columns and the clk_core trunk">
 
-The routed four-lane level (`make LEVEL=cire4 picture`, run 25): the macro columns of
+The routed four-lane level (`make LEVEL=cire4 picture`, run 28): the macro columns of
 `cire` on a die of 2,739.36 x 1,965.60 um, a south band of 120 um with the clock trunk, a
 north band of 226 um with the AHB-Lite slave and the row table, and channels of 414, 414
 and 552 um, the widest for the deconvolution slice (Specification, section Floorplan of
 `cire4`). Each `clk_core` spine carries two repeaters.
 
-`make LEVEL=cire4 signoff` in a clean checkout of commit `20f2b12` built the level from
-RTL to GDS and ran the whole sign-off of `signoff/cire4.toml`, every mode and corner, and
-every project check (run 25). Every sign-off check passed but `record`, which asks for a
-first run with `--record`; the record run is listed below. The figures:
+**Signed off by the command, not yet at every target.** In a clean checkout of commit
+`06ddbbe`, `SIGNOFF_FLAGS=--record make LEVEL=cire4 signoff` built the level from RTL to
+GDS, ran the whole sign-off of `signoff/cire4.toml` (every mode and corner) and every
+project check: SIGNOFF PASS, 29 checks, and 10 of 10 steps passed (run 28). The first
+whole run, on commit `20f2b12`, passed every check but the record, which asks for a first
+run with `--record` (run 25). The `clk_core` spread keeps 43 ps of margin where the plan
+asks for 50 (Open, below). Figures are from run 28 unless the run column says otherwise:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, three modes, three corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.265 ns (func, slow); +6.489 ns (shift, capture) | 25, sign-off `slack` |
-| hold, three modes, three corners | met | +0.100 ns (fast), +0.324 ns (slow) | 25, sign-off `slack` |
-| port budgets | as `cire` | constrained as given, met | 25, sign-off `sdc`, `slack` |
-| throughput | one event per 8,192/LANES cycles | 2,048 cycles at 4 lanes (`FIGURE event_cycles`, `FIGURE lanes 4`); the limit's product 8,192 | 25, bench `+test=workload` |
-| Richardson-Lucy pass at K = 15 | about 230,400 cycles at 4 lanes; product with the lanes at most 937,280 | 230,669 cycles, product 922,676 | 25, bench `+test=k15` |
-| size | about 70,000 instances (estimate), planned size 140,000 | 76,306 cells synthesized (Specification gives the cause); 100,625 placed, with 448 spare cells | 23, 25 |
-| outline | 1.4:1, 61% at the start, fixed at freeze | 2,739.36 x 1,965.60 um (5,384,486 um2), 72.7% routed | 25, sign-off `goals` |
-| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.682 ns | 25, `make LEVEL=cire4 check-clock` |
-| `clk_core` spread, earliest early to latest late with derates | at most 0.6 ns with 50 ps of margin | CLOCK_SPREAD | CLOCK_RUN |
-| clock pin slew at typical | at most 150 ps | 32.2 ps | 25, sign-off `clocks` |
-| static IR drop | at most 3% per rail | 0.32% | 25, sign-off `ir` |
-| compliance: trunk below Metal4, reserved Metal5 tracks, unpadded cells | 0, 0, 0 | 0, 0, 0 (1,760 trunk nets) | 25, `make LEVEL=cire4 check-compliance` |
-| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean | 25, sign-off `drc`, `lvs` |
-| function checks | bench, coverage, mutants | 12 runs and the 5 error interrupt runs pass; lines 99.9%, branches 98.5%; mutants 90% and control 100% caught | 25, sign-off |
-| power on the workload | (release 2.1: 141.6 mW) | 112.8 mW: clock 33.8, sequential 37.0, combinational 10.1, SRAM 31.9 mW | 25, sign-off `power`, `make LEVEL=cire4 power-breakdown` |
+| setup, three modes, three corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.264 ns (func, slow); +6.489 ns (shift, capture) | 28, sign-off `slack` |
+| hold, three modes, three corners | met | +0.103 ns (fast), +0.333 ns (slow) | 28, sign-off `slack` |
+| port budgets | as `cire` | constrained as given, met | 28, sign-off `sdc`, `slack` |
+| throughput | one event per 8,192/LANES cycles | 2,048 cycles at 4 lanes (`FIGURE event_cycles`, `FIGURE lanes 4`); the limit's product 8,192 | 28, bench `+test=workload` |
+| Richardson-Lucy pass at K = 15 | about 230,400 cycles at 4 lanes; product with the lanes at most 937,280 | 230,669 cycles, product 922,676 | 28, bench `+test=k15` |
+| size | about 70,000 instances (estimate), planned size 140,000 | 76,306 cells synthesized (Specification gives the cause); 100,762 placed, with 448 spare cells | 23, 28 |
+| outline | 1.4:1, 61% at the start, fixed at freeze | 2,739.36 x 1,965.60 um (5,384,486 um2), 72.8% routed; cell density 42.0% in the south band, 59.2% between the columns, 62.4% in the north band | 28, sign-off `goals`, `make LEVEL=cire4 check-utilization` |
+| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.673 ns | 28, `make LEVEL=cire4 check-clock` |
+| `clk_core` spread, earliest early to latest late with derates | at most 0.6 ns with 50 ps of margin | 0.557 ns, 43 ps inside the target and 7 ps short of the margin (0.586 ns in run 25) | 28, `make LEVEL=cire4 check-clock` |
+| clock pin slew at typical | at most 150 ps | 32.2 ps | 28, sign-off `clocks` |
+| static IR drop | at most 3% per rail | 0.32% | 28, sign-off `ir` |
+| compliance: trunk below Metal4, reserved Metal5 tracks, unpadded cells | 0, 0, 0 | 0, 0, 0 | 28, `make LEVEL=cire4 check-compliance` |
+| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean | 28, sign-off `drc`, `lvs` |
+| function checks | bench, coverage, mutants | 12 runs, the 5 error interrupt runs and the 8 frame maximum runs pass; lines 99.9%, branches 98.5%; mutants 93% (28 of 30) and control 100% caught | 29, sign-off |
+| power on the workload | (release 2.1: 141.6 mW) | 112.8 mW: clock 33.8, sequential 37.0, combinational 10.1, SRAM 31.9 mW | 28, sign-off `power`, `make LEVEL=cire4 power-breakdown` |
 
-The clock buffers take 33.1 mW, 29.4% of the power (43 mW and 31% in release 2.0). The
-trees behind the clock gates are built from the smaller buffers in `cire4`.
+The clock buffers and inverters take 33.2 mW, 29.4% of the power (43 mW and 31% in release
+2.0). The scan shift simulation passes through all 16 chains and the four-state reset
+simulation passes (run 28). Records: `runs/23_cire4_first_synthesis.rst`,
+`runs/25_cire4_first_full_pass.rst`, `runs/26_cire4_clock_spread.rst`,
+`runs/28_cire4_signoff.rst`, `runs/29_cire4_frame_maximum_bench.rst`.
 
 ## RTL freeze
 
@@ -203,9 +209,16 @@ Closed for `cire`:
   Liberty and SPEF per corner, SDC per mode and corner; see Integration notes, section
   Hand-off views.
 
-Open for `cire4` (run 25 unless said otherwise):
+Open for `cire4` (run 28 unless said otherwise):
 
-* `CLOCK_OPEN`
+* The `clk_core` spread with derates is 0.557 ns, 7 ps short of the 50 ps margin to 0.6 ns
+  that the plan asks for, after three attempts (runs 25 to 27): the gate balance window
+  narrowed from 0.24 to 0.16 ns took it from 0.586 ns, and narrower leaf trees stopped the
+  flow in the ECO stage. The flow's extraction reads the spread about 0.06 ns narrower
+  than the hand-off parasitics on which it is checked.
+* The trees behind the clock gates were asked for smaller buffers, but the tree builder
+  sizes by load against its own slew aim: 4,535 of the 5,540 tree buffers are
+  `sg13g2_buf_16`, and the clock buffers take 33.1 mW (29.4%).
 * Placed timing before the clock tree is -0.595 ns at the slow corner, 7.4% of the
   period, against the aim of about 5% (release 2.0's flow read -0.527 ns at the same
   stage). The worst paths start at rasterizer lane registers whose outputs drive a long
@@ -219,10 +232,17 @@ Open for `cire4` (run 25 unless said otherwise):
   carry it yet.
 * Sign-off of `cire4` lists no faults: the seven faults of the error interrupt run on
   `cire`, whose RTL the two levels share.
-* Three mutants of the `cire4` draw survive (27 of 30 caught; control logic 20 of 20),
-  above the bar.
-* The extra DRC rules, hand-off views beyond those that the checks use, and a release run
-  were not run for `cire4`; its closure and release are later work.
+* Two mutants of the `cire4` draw survive (28 of 30 caught, control logic 20 of 20, run
+  29). Lane 2's `row_cos_q` without its reset is always loaded for a group before anything
+  derived from it is kept, and the other (slot 2's fill also marking slot 3 for a write)
+  makes slot 3 write its own target word once more before its real write, which nothing
+  reads in between. The port traces of all 12 bench runs on `cire4` equal those of the
+  unmutated design for both. A third survivor of run 25, a bit of the frame maximum's
+  compare tree, is caught by the frame maximum bench (`tb/cire_mutant_tb.sv`, an extra
+  bench of `cire4`).
+* The kit's extra DRC rules and `signoff run --release` were not run for `cire4`, and its
+  hand-off views were written and checked but are not described in the Integration notes;
+  its closure and release are later work.
 
 Open for `cire`:
 
