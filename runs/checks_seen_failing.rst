@@ -143,3 +143,21 @@ None of the bad inputs is kept in the repository.
      - release 2.0's GDS against a copy of it with one cell moved by 0.48 um
      - ``placements: 586820 before, 586820 after, 2 that only one file has`` and
        ``mask layers: the cell placements differ``, exit 1
+   * - table bench at four lanes (``make LEVEL=cire4 bench-tables``)
+     - its first version for ``cire4``, which still expected the eight-lane column mapping
+       (column ``8j + l`` in word ``j`` of lane ``l``)
+     - ``g_lane[0].u_lane.col_table[1] holds 27aacdc6, expected 2de1d361``, ``TABLES FAIL
+       5028 errors``
+   * - lane-dependent bounds of the bench (``tb/cire_tb.sv``)
+     - copies with the lane count forced wrong, with the settle or CLOSE-to-swap wait left
+       at 1,200 cycles on ``cire4``, and with the pass bound left at 117,160
+     - ``ID reads 43490104, where power-on read 8 lanes``; frame 0 results differ from the
+       model; ``COUNTING_B not 1 1200 cycles``; ``one pass takes 230982 cycles, outside
+       115200 to 117160``
+   * - frame maximum bench (``tb/cire_mutant_tb.sv``)
+     - a copy of the RTL with ``max_level1[83]`` stuck at 0, at both lane counts
+     - ``FRAME_MAX: register 024 reads 0007fff8, expected 0008fff7`` in ``max_slot2`` and
+       ``max_slot3``
+   * - trunk wire below Metal4 (ECO stage of the flow)
+     - the first cire4 passes, whose spines took antenna diodes
+     - ``trunk stacks still moved aside after the second route``, the stage stopped
