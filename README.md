@@ -197,8 +197,8 @@ Closed for `cire`:
   check passed (run 21, commit `7a35cb8`); the release run on commit `739d195`: SIGNOFF
   PASS, 32 checks (run 22); at the two-level RTL, SIGNOFF PASS, 32 checks, with the same
   figures (run 24).
-* CI of both levels (`.ci/run` in a clean clone of `20f2b12` with an empty `HOME`): 26
-  passed, 0 failed, in 25 minutes.
+* CI of both levels (`.ci/run` in a clean clone with an empty `HOME`): 26 passed, 0
+  failed, in 25 minutes at `20f2b12` and again at `825330e`.
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, in
   CI.
 * The project's own checks (floorplan, flow gate, clock, scan enable timing, utilization,
@@ -414,7 +414,10 @@ gate and the equivalence of its last netlist, and ends with a count of passed an
 steps.
 
 A clean clone of commit `20f2b12` ran `.ci/run` with an empty `HOME` in 1,517 s (25
-minutes): 26 passed, 0 failed.
+minutes): 26 passed, 0 failed. A clean clone of `825330e`, with the frame maximum bench,
+passed the same 26 steps in 1,878 s while a sign-off ran beside it. The later commits
+change documents, run records, the picture, the run record file and the utilization
+script's report.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the whole sign-off and
 every project check, and builds the hand-off views; `make LEVEL=cire4 signoff` does the same
