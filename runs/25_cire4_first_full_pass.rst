@@ -59,7 +59,7 @@ Left open
 ---------
 
 * The ``clk_core`` spread with derates read 0.586 ns on the hand-off parasitics, inside
-  0.6 ns but short of the 50 ps margin that the plan asks for (runs 26 and 27).
+  0.6 ns but short of the 50 ps margin that the plan asks for (runs 26, 27 and 30).
 * Placed WNS before the tree is 7.4% of the period against the aim of about 5%; the tree
   stage and the routed block meet setup.
 * Global routing leaves 120 gcell edges over capacity, which detailed routing clears.

@@ -285,6 +285,15 @@ figures are in the records.
      - -
      - 5.24
 
+   * - 30 cire4 gate balance window 0.12 ns
+     - ``9038ea8`` and the setting
+     - ECO; ``clk_core`` spread with derates 0.583 ns, window set back to 0.16 ns
+     - +0.241
+     - 0
+     - +0.099
+     - 120
+     - 0
+     - 5.24
    * - 28 cire4 sign-off of record
      - ``06ddbbe``
      - clean checkout: ``make LEVEL=cire4 signoff`` with ``--record``, 10 passed, SIGNOFF
@@ -311,6 +320,6 @@ Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``12_release.rst``, ``13_extra_rules.rst``, ``14_release.rst``, ``15_power_baseline.rst``, ``16_lane_regions.rst``, ``17_gated_signoff.rst``, ``18_release.rst``, ``19_metal_change_trial.rst``,
 ``20_extra_rules.rst``, ``21_release_2_1_signoff.rst``, ``22_release.rst``,
 ``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
-``26_cire4_clock_spread.rst``, ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``, and
+``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``, and
 ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.

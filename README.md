@@ -212,9 +212,9 @@ Closed for `cire`:
 Open for `cire4` (run 28 unless said otherwise):
 
 * The `clk_core` spread with derates is 0.557 ns, 7 ps short of the 50 ps margin to 0.6 ns
-  that the plan asks for, after three attempts (runs 25 to 27): the gate balance window
-  narrowed from 0.24 to 0.16 ns took it from 0.586 ns, and narrower leaf trees stopped the
-  flow in the ECO stage. The flow's extraction reads the spread about 0.06 ns narrower
+  that the plan asks for, after three attempts (runs 26, 27 and 30): the gate balance
+  window narrowed from 0.24 to 0.16 ns took it from 0.586 ns, narrower leaf trees stopped
+  the flow in the ECO stage, and a window of 0.12 ns overshot to 0.583 ns. The flow's extraction reads the spread about 0.06 ns narrower
   than the hand-off parasitics on which it is checked.
 * The trees behind the clock gates were asked for smaller buffers, but the tree builder
   sizes by load against its own slew aim: 4,535 of the 5,540 tree buffers are
