@@ -1,6 +1,6 @@
 # The four-lane derivative: the same requirements as cire at LANES = 4. Its planned size is
 # twice the estimate of about 70,000 instances (four lanes take over a third off 105,000).
-# The outline goal follows from its first synthesis and is added at its RTL freeze.
+# The outline follows from its first synthesis and is fixed at its RTL freeze.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 140000
@@ -69,3 +69,12 @@ max = 8192
 figure = "pass_lane_cycles"
 value = "bench_pass_cycles * bench_lanes"
 max = 937280
+
+# OUTLINE
+# Fixed at RTL freeze: 2,739.36 x 1,965.60 um from the first synthesis at 61% starting
+# utilization and 1.4:1, the height 1,170 reserved Metal5 pitches. The band allows a site
+# of width either way and no change of height.
+[[goal]]
+figure = "die_area_um2"
+min = 5383000
+max = 5386000

@@ -6,14 +6,6 @@ synth = "build/cire4/synth/cire4.v"
 def = "build/cire4/final/cire4.def"
 gds = "build/cire4/final/cire4.gds"
 
-# OUTLINE
-# Fixed at cire4's RTL freeze: 61% starting utilization at 1.4:1 over its first synthesis
-# (Specification, section Floorplan of cire4). The locked limits do not carry it yet.
-[[goal]]
-figure = "die_area_um2"
-min = 5381000
-max = 5388000
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -64,6 +56,44 @@ files = ["tb/cire_mutant_tb.sv"]
 defines = { CIRE_DUT = "cire4" }
 timescale = "1ns/1ps"
 plusargs = ["+case=max_slot0 +seed=1", "+case=max_slot1 +seed=2", "+case=max_slot2 +seed=3", "+case=max_slot3 +seed=4", "+case=max_slot4 +seed=5", "+case=max_slot5 +seed=6", "+case=max_slot6 +seed=7", "+case=max_slot7 +seed=8"]
+
+# FAULTS IN THE ERROR INTERRUPT
+# Each patch breaks one part of the error interrupt in the RTL that both levels share, and
+# the error interrupt bench at four lanes must fail on it.
+[[fault]]
+patch = "tests/faults/error_enable_bit.patch"
+command = "make LEVEL=cire4 bench-irq"
+says = "FAIL +test="
+
+[[fault]]
+patch = "tests/faults/error_enable_kept_in_reset.patch"
+command = "make LEVEL=cire4 bench-irq"
+says = "FAIL +test="
+
+[[fault]]
+patch = "tests/faults/error_flag_kept_in_reset.patch"
+command = "make LEVEL=cire4 bench-irq"
+says = "FAIL +test="
+
+[[fault]]
+patch = "tests/faults/error_irq_dropped.patch"
+command = "make LEVEL=cire4 bench-irq"
+says = "FAIL +test="
+
+[[fault]]
+patch = "tests/faults/error_or_four.patch"
+command = "make LEVEL=cire4 bench-irq"
+says = "FAIL +test="
+
+[[fault]]
+patch = "tests/faults/error_read_early.patch"
+command = "make LEVEL=cire4 bench-irq"
+says = "FAIL +test="
+
+[[fault]]
+patch = "tests/faults/error_unsynchronized.patch"
+command = "make LEVEL=cire4 bench-irq"
+says = "FAIL +test="
 
 # CROSSINGS
 [[crossing]]
