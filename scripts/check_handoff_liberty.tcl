@@ -71,6 +71,11 @@ proc read_arcs {path} {
   while {[gets $file line] >= 0} {
     set line [string trim $line]
     if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> group name]} {
+      if {$group eq "library" && ![llength $stack]} {
+        dict set header library $name
+      } elseif {$group eq "cell" && [llength $stack] == 1} {
+        dict lappend header cells $name
+      }
       lappend stack [list $group $name]
       if {$group eq "timing"} {
         set arc [dict create type {} related {} value {}]
@@ -114,6 +119,7 @@ proc read_arcs {path} {
 }
 
 # CHECKS
+set top [expr {[info exists ::env(CIRE_TOP)] ? $::env(CIRE_TOP) : "cire"}]
 set failures 0
 proc fail {message} {
   puts "check_handoff_liberty: $message"
@@ -130,6 +136,18 @@ foreach argument $argv {
     continue
   }
   lassign $result header arcs
+
+  # The library and its one cell carry the level's name, so that the models of the two
+  # levels cannot be mistaken for each other on one chip.
+  set library [expr {[dict exists $header library] ? [dict get $header library] : ""}]
+  set cells [expr {[dict exists $header cells] ? [dict get $header cells] : {}}]
+  if {$library ne "${top}_$corner"} {
+    fail "$corner: the library is named '$library', not ${top}_$corner"
+  }
+  if {$cells ne [list $top]} {
+    fail "$corner: the library holds the cells {$cells}, not the one cell $top"
+  }
+
   set pins {}
   if {[dict exists $header direction]} {
     set pins [dict keys [dict get $header direction]]
