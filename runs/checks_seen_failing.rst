@@ -161,3 +161,43 @@ None of the bad inputs is kept in the repository.
    * - trunk wire below Metal4 (ECO stage of the flow)
      - the first cire4 passes, whose spines took antenna diodes
      - ``trunk stacks still moved aside after the second route``, the stage stopped
+   * - ``cire4`` abstract writer (``make LEVEL=cire4 handoff-lef``)
+     - a copy of the ``cire4`` ECO database with a 0.2 um VDD wire added on Metal5 from
+       y = 168.20 to 168.40 um, inside the spacing of the reserved track at 168.00 um
+     - ``75032 Metal5 shapes, 1 within the spacing of a reserved track`` with the wire's
+       corners, exit 1 and no abstract
+   * - ``cire4`` LEF tracks and height (``make LEVEL=cire4 handoff-lef``)
+     - copies of the ``cire4`` abstract, one with the Metal5 strip from y = 1.99 to 3.05 um
+       moved down by 0.84 um onto the reserved track at 1.68 um, one 1,966.44 um high
+     - ``1 of 1170 Metal5 rectangles touch a reserved track``; ``1170.50 reserved
+       pitches`` and ``the height is not a whole number of reserved pitches``; exit 1 both
+       times
+   * - ``cire4`` abstract read-back (``make LEVEL=cire4 handoff-lef``)
+     - copies of the ``cire4`` abstract, one without design rule widths, one with its
+       macro named ``cire``
+     - ``1667 obstruction rectangles have no design rule width``; ``no macro cire4``; exit 1
+       both times
+   * - ``cire4`` timing model arcs and names (``make LEVEL=cire4 handoff-liberty``)
+     - copies of the ``cire4`` models: the slow one with the setup arc of ``evt_data[0]``
+       removed and an ``ahb_hwdata[5]`` arc moved to ``clk_core``; the slow one given as
+       the fast one; the fast one named library ``cire_fast`` with cell ``cire``, and the
+       typical library named ``cire4_slow``
+     - 2 faults (the missing arc, the arc against the other clock); 4 corner-order faults;
+       3 name faults; exit 1 each time. The check as it was before the name rule passed
+       the misnamed copies.
+   * - ``cire4`` model against the routed block (``make LEVEL=cire4 handoff-compare``)
+     - the fast model's figures replaced by the slow model's
+     - a difference of 1.751 ns against the 0.010 ns bound, exit 1
+   * - ``cire4`` hand-off constraints (``make LEVEL=cire4 handoff-sdc``)
+     - copies of ``cire4_func.sdc`` with ``img_ready`` misspelled, with the output delays
+       removed, with the ``create_clock`` of ``hclk`` removed, and the slow file timed at
+       the fast corner
+     - 2 unmatched patterns; 118 unconstrained endpoints and 237 differing port slacks;
+       ``174 unclocked register/latch pins`` (118 ``hclk`` flops besides the 56 spares);
+       451 differing port slacks; exit 1 each time
+   * - ``cire4`` scan chain order (``make LEVEL=cire4 handoff-netlist``, ``scan-shift``)
+     - a layout chain list with two flops of chain 15 swapped, and a hand-off order file
+       with positions 10 and 11 of chain 3 swapped
+     - the netlist writer stops (``chain 15 of the netlist leaves the layout's description
+       at position 9``); the shift simulation fails chain 3 (``20 flop values out of
+       order``) and exits 1
