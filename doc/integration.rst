@@ -6,7 +6,9 @@ freeze, is 3,007.20 x 2,155.44 um (6.48 mm2, 1.40:1) with the origin at the lowe
 corner. The core is 2,976.48 x 2,124.36 um, inset by 15.36 um on the sides, 15.12 um at the
 bottom and 15.96 um at the top.
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its power grid.
-TopMetal2 over the block belongs to the chip.
+TopMetal2 over the block belongs to the chip. The four-lane level ``cire4`` is delivered
+the same way on an outline of its own, and section Four-lane level ``cire4`` gives what
+differs.
 
 We ask the chip team to place the block in R0 or MX, with its origin on a multiple of
 0.48 um in x and of 1.68 um in y. The y step keeps the reserved Metal5 tracks on the
@@ -540,3 +542,315 @@ nominal rules, as sign-off extracts. The slow and fast files scale every capacit
 three. Couplings of 0.1 fF and more are kept as coupling capacitance, and smaller ones
 are grounded. There is no separate coupling corner, so a crosstalk run on these files
 rests on the nominal rules scaled by the corner's factor.
+
+Four-lane level ``cire4``
+-------------------------
+
+``cire4`` is the same block at LANES = 4 for a lower-cost camera, built from the same RTL
+on an outline of its own (Specification, section Four-lane level ``cire4``). It is
+delivered as a hard block of its own. Every view names it ``cire4`` (GDS structure, LEF
+macro, Liberty library and cell, netlist module, SPEF design), so its views cannot be
+mistaken for those of ``cire``, and a chip may hold either. Whatever this section leaves
+out is as described above for ``cire``.
+
+The figures of this section come from ``make LEVEL=cire4 handoff`` on a rebuild of run
+28's layout at commit ``4efa99c``, whose routed DEF is the one that run 28 signed off
+(sha256 ``4f77035b...``), unless another run is named. The views are to be written again
+from the release layout of ``cire4``, and the tables below renewed with them.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,739.36 x 1,965.60 um (5.38 mm2, 1.39:1) with the origin at the lower left
+corner. The core is 2,708.64 x 1,935.36 um, inset by 15.36 um on the sides and 15.12 um
+at the bottom and top. The height is 1,170 reserved pitches, so the placement rule of
+``cire`` holds unchanged (R0 or MX, with the origin on a multiple of 0.48 um in x and of
+1.68 um in y). The reserved Metal5 tracks lie at y = 1.68 k um for k = 0 to 1,170, and the
+abstract's Metal5 obstruction is made of 1,170 strips between them. Layers, the reserved
+track geometry and the obstruction rules are those of ``cire``.
+
+The 290 signal and clock pins keep their edges, their layers (Metal3 on the west and east
+edges, Metal4 on the north and south edges), their order and their budgets (Ports by
+edge). A pin within 100 um of a corner keeps its distance from that corner, and every
+other pin keeps its share of its edge, on a track of its own layer. ``ahb_htrans[0]``
+again lies beside ``ahb_htrans[1]``, two Metal4 tracks (0.96 um) away. The abstract gives
+every pin's place. The table gives the pin centres of each group along its edge, in um
+from the south (west and east edges) or from the west (north and south edges).
+
+=====  ====================================================  ====  =====================  =====================
+edge   ports                                                 pins  ``cire4``              ``cire``
+=====  ====================================================  ====  =====================  =====================
+west   ``evt_valid``, ``evt_ready``, ``evt_data[95:0]``      98    677.04 to 1,556.52     742.56 to 1,706.88
+east   ``img_valid``, ``img_ready``, ``img_last``,           67    657.30 to 1,273.02     720.72 to 1,396.08
+       ``img_data[63:0]``
+north  AHB-Lite, ``irq``, ``hclk``, ``hresetn``              89    1,735.20 to 2,074.08   1,904.64 to 2,277.12
+north  of these, ``hclk``                                    1     1,946.40               2,136.96
+south  ``scan_in[0]``, ``scan_in[10]`` to ``scan_in[12]``    4     1.92 to 7.68           1.92 to 7.68
+south  ``clk_core``                                          1     17.36                  17.36
+south  ``scan_en``                                           1     1,421.76               1,560.96
+south  ``scan_out[15:0]``                                    16    1,553.28 to 1,628.16   1,704.96 to 1,787.52
+south  ``core_rst_n``, ``scan_mode``                         2     1,911.84, 1,913.28     2,098.56, 2,100.48
+south  ``scan_in[1]`` to ``scan_in[9]``,                     12    2,692.80 to 2,736.96   2,960.64 to 3,004.80
+       ``scan_in[13]`` to ``scan_in[15]``
+=====  ====================================================  ====  =====================  =====================
+
+The supply pins are 59 TopMetal1 shapes (VDD 30, VSS 29). The straps are 6.0 um wide at a
+100 um pitch for each net, VDD from x = 40.36 um and VSS from x = 90.36 um, 27 of each net
+over the full core height. The SRAM grids add three VDD and two VSS pieces over the macro
+columns (y = about 124.5 to 1,735.2 um, one of them 3.0 um wide). With the chip's TopMetal2
+assumed as for ``cire`` (Power grid), the first VDD crossing row at y = 40.12 um, there
+are 588 VDD and 545 VSS feed points, and sign-off reads a static drop of 0.32% at them
+(run 28). The block's allotment of 0.5% of each rail stands.
+
+Function seen by the firmware
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers, their addresses, bits and reset values, the refusals, the interrupts (the
+error interrupt of release 2.1 included) and the image format are those of ``cire``. What
+differs follows from the lane count, which firmware reads from ID[7:0] (Interface, section
+Register map). Firmware that derives its waits from ID[7:0] serves both levels.
+
+=============================================  =======================  =======================
+figure                                         ``cire``                 ``cire4``
+=============================================  =======================  =======================
+ID reset value                                 ``0x4349_0108``          ``0x4349_0104``
+ID[7:0], lanes                                 8                        4
+event period, 8,192/LANES                      1,024 cycles (8.19 us)   2,048 cycles (16.38 us)
+events accepted per second, at most            122,070                  61,035
+CLOSE to the swap, at most 8,192/LANES + 76    1,100 cycles             2,124 cycles
+pass at ``K`` = 15                             115,200 cycles + fill    230,400 cycles + fill
+pass at ``K`` = 15, measured by the testbench  115,472 cycles           230,669 cycles (run 28)
+one iteration at ``K`` = 15 (two passes)       about 1.86 ms            about 3.70 ms
+=============================================  =======================  =======================
+
+A result with ``N`` iterations takes ``N`` times the iteration, then at least 1,025
+cycles on the image link, as in ``cire``. The event period was measured as 2,048 cycles
+with ``evt_valid`` always high (run 28). After a core reset ``evt_ready`` stays low for the
+same 512 cycles while both frames are cleared.
+
+Instance names
+~~~~~~~~~~~~~~
+
+The top ``cire4`` holds the block ``cire`` as ``u_cire``, and the netlist is flat, so
+every register and macro of the RTL hierarchy carries the prefix ``u_cire.`` in its name.
+For example, the error flag is ``u_cire.u_regs.error_flag$_DFF_PP0_`` and the macro of
+the first frame bank is ``u_cire.u_frame_a_bank0.u_mem``. Scan patterns, the chain order
+file, the constraints' reference registers and any script that names an instance must
+use the prefixed names. The cells that synthesis and the flow add are named anew in each
+level, so a gate of one netlist cannot be looked up by name in the other. The spare cells
+are placed at the top by the flow and keep their names without the prefix
+(``spare_<cluster>_<n>``).
+
+Clocks and timing model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, modes, resets and the model's arcs are as in ``cire`` (Clocks, Resets, Timing
+model). The block's own clock report gives a ``clk_core`` insertion of 2.673 ns from the
+southwest entry and a spread with derates of 0.557 ns (run 28). The port budgets count
+from the block's registers here too, so the chip's tree must reach the ``clk_core`` pin
+earlier than its own registers by about the block's insertion. With a chip tree balanced
+to the pin instead, the event and image inputs would need about 1.5 to 1.7 ns of hold
+after the edge (table below). The model's area is the outline, 5,384,486 um2.
+
+==========================================  =====  =======  =====
+figure, ns                                  slow   typical  fast
+==========================================  =====  =======  =====
+``clk_core`` tree path in the model, early  2.168    1.404  0.962
+``clk_core`` tree path in the model, late   2.482    1.638  1.154
+``clk_core`` minimum period in the model    7.812    4.879  3.239
+``hclk`` tree path in the model, early      0.546    0.341  0.229
+``hclk`` tree path in the model, late       0.568    0.357  0.241
+``hclk`` minimum period in the model        3.713    2.522  1.836
+==========================================  =====  =======  =====
+
+The tree paths are those at the sharpest input edge. The fast minimum periods are
+estimates, for the reason given under Timing model.
+
+``make LEVEL=cire4 handoff`` holds each corner's model against the routed block as for
+``cire``, with the same sample ports, conditions and bound of 10 ps. The largest
+difference is 2 ps.
+
+==============  =========================  ==========  ==========  =============  =============  ==========  ==========
+port            figure                     slow model  slow block  typical model  typical block  fast model  fast block
+==============  =========================  ==========  ==========  =============  =============  ==========  ==========
+evt_data[0]     setup                          -1.002      -1.003         -0.694         -0.694      -0.520      -0.520
+evt_data[0]     hold                            1.473       1.474          1.005          1.005       0.729       0.729
+evt_data[95]    setup                          -1.113      -1.113         -0.754         -0.754      -0.555      -0.555
+evt_data[95]    hold                            1.580       1.580          1.061          1.061       0.760       0.760
+img_ready       setup                           0.262       0.262          0.079          0.078      -0.026      -0.027
+img_ready       hold                            1.663       1.663          1.120          1.120       0.823       0.823
+img_data[0]     clock to output, latest         3.125       3.125          2.021          2.020       1.396       1.396
+img_data[0]     clock to output, earliest       2.748       2.750          1.768          1.768       1.215       1.215
+img_data[63]    clock to output, latest         3.167       3.165          2.046          2.045       1.417       1.416
+img_data[63]    clock to output, earliest       2.789       2.789          1.793          1.793       1.233       1.233
+ahb_haddr[0]    setup                           1.952       1.952          1.173          1.173       0.739       0.738
+ahb_haddr[0]    hold                           -0.085      -0.085         -0.043         -0.043      -0.015      -0.015
+ahb_haddr[11]   setup                           1.962       1.962          1.164          1.164       0.713       0.713
+ahb_haddr[11]   hold                            0.073       0.073          0.055          0.055       0.042       0.042
+ahb_hrdata[0]   clock to output, latest         1.256       1.255          0.780          0.779       0.513       0.513
+ahb_hrdata[0]   clock to output, earliest       1.099       1.099          0.678          0.678       0.446       0.446
+ahb_hrdata[31]  clock to output, latest         1.238       1.238          0.769          0.769       0.507       0.507
+ahb_hrdata[31]  clock to output, earliest       1.084       1.084          0.670          0.670       0.442       0.442
+irq             clock to output, latest         1.267       1.266          0.786          0.785       0.516       0.516
+irq             clock to output, earliest       1.108       1.108          0.683          0.683       0.449       0.449
+==============  =========================  ==========  ==========  =============  =============  ==========  ==========
+
+Against ``cire`` at the slow corner (the ``cire`` figures are those given above for
+release 2.1, on the layout of run 21):
+
+=============================================  ============  ============
+figure                                         ``cire``      ``cire4``
+=============================================  ============  ============
+``evt_data[0]`` setup                          -1.085        -1.002
+``evt_data[0]`` hold                           1.577         1.473
+``img_data[0]`` clock to output, latest        3.523         3.125
+``ahb_hrdata[0]`` clock to output, latest      1.148         1.256
+``irq`` clock to output, latest                1.122         1.267
+``clk_core`` reference arrival, early, late    2.362, 2.665  2.203, 2.497
+=============================================  ============  ============
+
+Constraint files
+~~~~~~~~~~~~~~~~
+
+The SDC files are built as for ``cire`` (Constraints) and named ``cire4_<mode>.sdc``,
+``cire4_<mode>_fast.sdc`` and ``cire4_<mode>_typical.sdc``. Their reference registers and
+arrivals are these:
+
+========  =======  ==================================================================  =====  =====
+clock     corner   reference register                                                  early  late
+========  =======  ==================================================================  =====  =====
+clk_core  slow     ``u_cire.g_lane[0].u_lane.col_table[6][6]$_DFF_PP0_``               2.203  2.497
+hclk      slow     ``u_cire.u_cdc_bridge.result_last$_DFF_PN0_``                       0.555  0.630
+clk_core  fast     ``u_cire.g_conv_lane[0].u_conv_lane.partial_high[13]$_DFFE_PP0P_``  0.989  1.136
+hclk      fast     ``u_cire.u_ahb.ahb_hrdata[10]$_DFF_PN0_``                           0.230  0.264
+clk_core  typical  ``u_cire.g_conv_lane[0].u_conv_lane.acc[9]$_DFF_PP0_``              1.428  1.629
+hclk      typical  ``u_cire.u_ahb.ahb_hrdata[20]$_DFF_PN0_``                           0.345  0.393
+========  =======  ==================================================================  =====  =====
+
+For example, the event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.697 ns
+(``-max``) and 2.203 ns (``-min``) at the slow corner, and the image link's 4.0 ns gives
+``img_data`` an output delay of 1.797 ns (``-max``) and -2.497 ns (``-min``). Every input
+reads the same slack as under the block's own constraints, and outputs read up to
+0.118 ns less at the slow corner, 0.102 ns at the typical and 0.075 ns at the fast one.
+The timer reports the clock pins of the 56 spare flops as unclocked and no other pin.
+
+Scan chains
+~~~~~~~~~~~
+
+The modes, the capture protocol (one clock per pattern) and the chain ports are those of
+``cire`` (Test). The sixteen chains hold 16,241 scan flops, which is every flop of the
+netlist but the 56 spare flops. Chains 0 to 14 shift on ``clk_core`` and chain 15 on
+``hclk``, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, and no chain inverts its
+data.
+
+==================================  ========  ==============
+chains                              clock     flops in each
+==================================  ========  ==============
+0, 3, 6                             clk_core  1,074
+1, 2, 4, 5, 7 to 10, 12 to 14       clk_core  1,075
+11                                  clk_core  1,076
+15                                  hclk      118
+==================================  ========  ==============
+
+The five flops that release 2.1 of ``cire`` took from spare cells are ordinary scan flops
+in ``cire4``, since it is synthesized from the RTL. They shift and capture like every
+other flop, so the masks on ``irq`` and ``ahb_hrdata[3:2]`` that ``cire`` needs are not
+needed here.
+
+============================================  ========  =====  ========
+register                                      clock     chain  position
+============================================  ========  =====  ========
+``u_cire.u_regs.error_flag$_DFF_PP0_``        clk_core  10     604
+``u_cire.u_ahb.irq_wdata[2]$_DFFE_PN0P_``     hclk      15     85
+``u_cire.u_ahb.error_enable$_DFF_PN0_``       hclk      15     88
+``u_cire.u_ahb.u_error_sync.meta$_DFF_PN0_``  hclk      15     106
+``u_cire.u_ahb.u_error_sync.q$_DFF_PN0_``     hclk      15     107
+============================================  ========  =====  ========
+
+Scan patterns must be made from the netlist and chain order file of ``cire4``. No ATPG
+was run on ``cire4`` either.
+
+Spare cells and power
+~~~~~~~~~~~~~~~~~~~~~
+
+``cire4`` carries 448 spare cells in 14 clusters of 32, with the cluster contents, ties,
+naming and rules of ``cire`` (Spare cells): two clusters up each channel
+(``rasterizer0_0`` to ``deconvolution_1``), one up the west and one up the east band, and
+one under and one over each channel. None is used, so all 56 spare flops are without a
+clock.
+
+The block takes 112.8 mW on the testbench's workload at the typical corner, against
+141.6 mW for release 2.1 (run 28, sign-off's power groups):
+
+==============  ===========  ==============
+part            ``cire4``    release 2.1
+==============  ===========  ==============
+clock           33.8 mW      44.2 mW
+sequential      37.0 mW      45.5 mW
+combinational   10.1 mW      14.8 mW
+SRAM            31.9 mW      37.1 mW
+total           112.8 mW     141.6 mW
+==============  ===========  ==============
+
+Hand-off views of ``cire4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=cire4 handoff`` builds the views of ``cire4`` from the routed database of its
+ECO stage, with the checks of ``cire`` (Hand-off views), and stops on the first that fails.
+On the rebuild of run 28's layout, from an empty hand-off folder, it wrote every view and
+passed every check in 4 min 12 s with four threads. Every one of its checks was also seen
+to fail on a bad copy of a ``cire4`` view or of the layout data that it is written from
+(Project checks seen to fail).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - view
+     - contents
+     - checked
+   * - ``cire4.gds``
+     - routed block with the kit's cells and SRAM layouts merged, 290 cells, no metal
+       fill
+     - written from the DEF that run 28 signed off, where sign-off's DRC found no marker
+       in the main rules and LVS passed; the kit's extra rules were not run on ``cire4``
+   * - ``cire4.lef``
+     - abstract as for ``cire``, 1,170 Metal5 strips, 192 KB
+     - 0 of 75,031 Metal5 shapes of the block within the spacing of a reserved track; 0 of
+       1,170 strips touch a reserved track; height 1,170.00 reserved pitches; read back
+       with the kit's LEF, 0 problems
+   * - ``cire4_<corner>.lib``
+     - library ``cire4_<corner>`` with the one cell ``cire4``, 290 pins and 577 arcs at
+       each corner
+     - names, arcs and corner order pass; held against the routed block within 2 ps
+       (table above)
+   * - ``cire4.v``, ``cire4_scan_chains.tsv``
+     - final netlist with the sixteen chains, and the chain order file
+     - chains traced in the netlist and held to the layout's list; scan shift simulation
+       passes through all 16 chains
+   * - ``cire4_<corner>.spef``
+     - parasitics at the slow, typical and fast corners
+     - extracted as sign-off extracts; no check of its own
+   * - ``cire4_<mode>.sdc``, ``cire4_<mode>_fast.sdc``, ``cire4_<mode>_typical.sdc``
+     - constraints per mode at the slow, fast and typical corners
+     - nine files, each with no unconstrained endpoint, no unmatched pattern, no
+       unclocked pin but the 56 spare flops', and the port slacks of the block's own
+       constraints (outputs no more)
+
+Unchanged from ``cire``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ports, their names, edges, order and layers, the chip budgets and the assumed
+  driver and load (Ports by edge).
+* The clocks, modes and resets, the minimum reset length and what each reset does at the
+  ports (Clocks, Resets).
+* The register map apart from ID, the refusals, the interrupts, the image format and the
+  arithmetic (Interface).
+* The 13 SRAM macros, the reserved track geometry, the placement rule, the assumed
+  TopMetal2 straps and the block's share of the static drop.
+* The kinds, corners and construction of the hand-off views and their checks.
+
+What ``cire`` leaves unchecked on its views is unchecked on these as well (Hand-off
+views). The ``cire4`` layout also keeps the open items of its sign-off, among them the
+``clk_core`` spread, which is 7 ps short of its margin (Specification, section Clock tree
+of ``cire4``).
