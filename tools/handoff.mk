@@ -59,6 +59,11 @@ $(HANDOFF)/$(TOP)_%.spef: scripts/handoff_spef.tcl scripts/handoff_setup.tcl $(H
 	env CIRE_DEF=$(HANDOFF_DEF) CIRE_CORNER=$* CIRE_VIEW=$@ openroad -no_splash -exit -threads $(THREADS) $< \
 	  > $(HANDOFF)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF)/spef_$*.log; exit 1; }
 
+# The ECO stage's gate balance reads the route stage's wires extracted the same way.
+$(LAYOUT)/route_%.spef: $(LAYOUT)/route.done scripts/handoff_spef.tcl scripts/handoff_setup.tcl
+	env CIRE_DEF=$(LAYOUT)/route.def CIRE_CORNER=$* CIRE_VIEW=$@ openroad -no_splash -exit -threads $(THREADS) scripts/handoff_spef.tcl \
+	  > $(LAYOUT)/route_spef_$*.log 2>&1 || { tail -20 $(LAYOUT)/route_spef_$*.log; exit 1; }
+
 # CONSTRAINTS
 # The port delays are plain numbers at the clock arrival of one corner, with its
 # parasitics: the slow corner for each mode's main file, the fast corner, where hold is
