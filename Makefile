@@ -99,12 +99,18 @@ $(LAYOUT_STAGES): %: $(LAYOUT)/%.done
 stage_pairs := $(join $(LAYOUT_STAGES),$(addprefix :,none $(LAYOUT_STAGES)))
 previous_stage = $(filter-out $(LAYOUT)/none.done,$(patsubst $(1):%,$(LAYOUT)/%.done,$(filter $(1):%,$(stage_pairs))))
 
+# The ECO stage balances the gated clock branches on the route stage's wires as the clock
+# check extracts them, at both corners. Those files are made again only with the route.
+STAGE_INPUTS_eco := scripts/handoff_spef.tcl scripts/handoff_setup.tcl
+STAGE_ORDER_eco  := $(LAYOUT)/route_slow.spef $(LAYOUT)/route_fast.spef
+
 define layout_stage
 $(LAYOUT)/$(1).sha256: flow/$(1).tcl flow/setup.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC) $(SYNTH)/$(TOP).v \
-    flow/scan_swap.tcl flow/scan_stitch.tcl flow/trunk_stacks.tcl flow/spares.tcl $(PIN_TABLE) $(call previous_stage,$(1)) FORCE
+    flow/scan_swap.tcl flow/scan_stitch.tcl flow/trunk_stacks.tcl flow/spares.tcl $(PIN_TABLE) $(call previous_stage,$(1)) \
+    $(STAGE_INPUTS_$(1)) FORCE
 	$$(call stamp,$(THREADS) $(LAYOUT_TOOL))
 
-$(LAYOUT)/$(1).done: $(LAYOUT)/$(1).sha256
+$(LAYOUT)/$(1).done: $(LAYOUT)/$(1).sha256 | $(STAGE_ORDER_$(1))
 	env $(LAYOUT_ENV) $$(call layout,flow/$(1).tcl,$(LAYOUT)/$(1).log)
 	cp $$< $$@
 endef

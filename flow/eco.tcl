@@ -1,7 +1,13 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_stage route
 set_propagated_clock [all_clocks]
-read_spef $build_dir/route.spef
+
+# The clock check measures the spread on the hand-off extraction, whose slow corner has 12%
+# more capacitance than the router's own nominal extraction, and there the sinks lay
+# 0.04 ns further apart. The balance therefore reads the route's wires extracted the same
+# way, one file a corner.
+read_spef -corner slow $build_dir/route_slow.spef
+read_spef -corner fast $build_dir/route_fast.spef
 source $rules_dir/clock_layers.tcl
 source $rules_dir/padding.tcl
 set_dont_use $dont_use_cells
@@ -74,6 +80,7 @@ set middle [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
 set late_bound [expr {$middle + $clock_gate_window / 2}]
 set early_bound [expr {$middle - $clock_gate_window / 2}]
 set advanced {}
+set advanced_from {}
 set delayed {}
 set touched {}
 foreach inst [$block getInsts] {
@@ -85,20 +92,23 @@ foreach inst [$block getInsts] {
   set late [tcl::mathfunc::max {*}$arrivals]
   set clock_pin [$inst findITerm CLK]
   set clock_net [$clock_pin getNet]
-  if {$late > $late_bound && $early - $clock_level_delay >= $early_bound} {
-    set driver [$clock_net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers ||
-        [regexp {^clk_(trunk|spine)_} [[$driver getInst] getName]]} {
-      continue
-    }
+  set driver [$clock_net getFirstOutput]
+  if {$late > $late_bound && $driver ne "NULL" &&
+      [[[$driver getInst] getMaster] getName] in [concat $clock_buffers $clock_gated_buffers $clock_leaf_buffers] &&
+      ![regexp {^clk_(trunk|spine)_} [[$driver getInst] getName]]} {
+    # A move up the tree gains the delay from the driver's input to this clock pin, which
+    # is read from the timer rather than taken as one level.
+    set gain [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] -
+                    [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
     set parent [[[$driver getInst] findITerm A] getNet]
-    if {[llength [$parent getITerms]] > $clock_cluster_size} {
+    if {$early - $gain < $early_bound || [llength [$parent getITerms]] > $clock_cluster_size} {
       continue
     }
     lappend touched $clock_net $parent
     $clock_pin disconnect
     $clock_pin connect $parent
     lappend advanced $inst
+    dict set advanced_from $inst $clock_net
   } elseif {$early < $early_bound && $late + $clock_level_delay <= $late_bound} {
     lappend delayed [list $inst $clock_net]
   }
@@ -139,6 +149,41 @@ set_net_routing -layers [join $clock_trunk_layers -] $trunk_names
 set route_options [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -first_nets $trunk_names]
 global_route -end_incremental
 detailed_route {*}$route_options
+
+# A gate moved up its tree has a trunk net on both clock pins. Where the two via stacks do
+# not fit beside each other, the gate goes back to its own net, whose registers keep that a
+# leaf net. This is checked once before the timing repair and again after it.
+proc return_crowded_gates {} {
+  set returned 0
+  foreach iterm $::missed_pins {
+    set inst [$iterm getInst]
+    if {![dict exists $::advanced_from $inst]} {
+      continue
+    }
+    set own [dict get $::advanced_from $inst]
+    set parent [[$inst findITerm CLK] getNet]
+    if {$parent eq $own} {
+      continue
+    }
+    foreach net [list $parent $own] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $own
+    incr returned
+  }
+  puts "gate balance: $returned gates back on their own nets for want of room"
+  return $returned
+}
+source $flow_dir/trunk_stacks.tcl
+if {[mend_trunk_stacks [clock_trunk_nets]] > 0} {
+  if {[return_crowded_gates] > 0} {
+    mend_trunk_stacks [clock_trunk_nets]
+  }
+  detailed_route {*}$route_options
+}
 extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
 set after [lmap pin [dict values $sink_pins] {get_property $pin arrival_max_rise}]
 puts [format "gate balance: %d gates moved up, %d delayed; sinks %.3f to %.3f ns, now %.3f to %.3f ns" \
@@ -160,12 +205,16 @@ repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
 
 # TRUNK STACKS
-source $flow_dir/trunk_stacks.tcl
-if {[mend_trunk_stacks [clock_trunk_nets]] > 0} {
-  detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
-  if {[llength [trunk_nets_with_wire_below [clock_trunk_nets] Metal4]] > 0} {
-    error "trunk stacks still moved aside after the second route"
+# The router can move a new stack aside again for another net, so the stacks are mended
+# and routed for up to three rounds.
+for {set round 1} {[mend_trunk_stacks [clock_trunk_nets]] > 0} {incr round} {
+  if {$round > 3} {
+    error "trunk stacks still moved aside after three rounds"
   }
+  if {[return_crowded_gates] > 0} {
+    mend_trunk_stacks [clock_trunk_nets]
+  }
+  detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
 }
 
 # FILL
