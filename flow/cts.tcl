@@ -110,6 +110,9 @@ foreach inst [$block getInsts] {
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_tree_skew -apply_ndr none]
+if {[llength $clock_leaf_buffers] > 0} {
+  lappend tree_options -sink_clustering_buffer $clock_leaf_buffers -max_slew $clock_leaf_slew
+}
 set gated_options [lreplace $tree_options 1 3 $clock_gated_buffers -root_buf $clock_gated_root_buffer]
 clock_tree_synthesis -clk_nets [concat $gated_nets [[[$block findBTerm hclk] getNet] getName]] {*}$gated_options
 

@@ -67,6 +67,8 @@ set clock_gate_cell            sg13g2_slgcp_1
 set clock_buffers              {sg13g2_buf_8 sg13g2_buf_16}
 set clock_gated_buffers        $clock_buffers   ;# trees behind the clock gates and on hclk
 set clock_gated_root_buffer    $clock_root_buffer
+set clock_leaf_buffers         {}         ;# cells that drive the sink clusters; empty: the tree builder's own pick
+set clock_leaf_slew            0.09       ;# slew aim at register clock pins, slow corner, with clock_leaf_buffers
 set clock_cluster_size         8
 set clock_cluster_diameter     60
 set clock_max_skew             0.6

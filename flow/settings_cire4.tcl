@@ -21,10 +21,19 @@ set spare_side_clusters        1
 
 # CLOCK TREE
 # The trees behind the clock gates drive 16 to 500 flops each and hclk about 600, so they
-# are asked for the smaller buffers. The tree builder still sizes its cells by load against
-# its own slew aim, and most came out as sg13g2_buf_16 (4,535 of 5,540 in run 25).
+# are asked for the smaller buffers. The spine trees, built next, still size every buffer
+# behind a gate up to the largest one they may use, to match their own depth, and so 4,472
+# of them are sg13g2_buf_16. With that cell barred the branches came out as sg13g2_buf_8 and
+# the clock group took 31% less power, but insertion rose to 3.10 ns and the spread with
+# derates to 0.68 ns (run 33), so the cell stays allowed.
 set clock_gated_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_gated_root_buffer    sg13g2_buf_4
+
+# The spine trees' cluster drivers were the tree builder's own pick, sg13g2_buf_16 and
+# sg13g2_buf_8 with 34 to 51 ps at the registers. They now come from the smaller buffers at
+# a slew aim of 90 ps at the slow corner, 60% of the sign-off limit of 150 ps, which holds
+# at the typical corner where the slews are lower.
+set clock_leaf_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # The spines of the first full passes took antenna diodes at the route stage, whose pins
 # have no room for a via stack, and dropped below Metal4 there. Two repeaters up each spine
