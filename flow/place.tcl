@@ -107,6 +107,32 @@ buffer_ports -inputs -outputs
 set scan_mode_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_mode]] -filter "direction == input"]
 insert_buffer -buffer_cell $port_buffer_cell -load_pins $scan_mode_loads -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# SCAN TAILS
+# A chain ends beside its own strip, often far from its scan_out pin, and its last flop also
+# drives functional logic. A buffer beside that flop takes the long wire to the port buffer,
+# so that the functional paths see a short net.
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} {
+    continue
+  }
+  # Back from the port through its buffers to the chain's last flop
+  set buffer [[[$port getNet] getFirstOutput] getInst]
+  while {1} {
+    if {![string match {sg13g2_buf_*} [[$buffer getMaster] getName]]} {
+      error "scan tail: [$port getName] is driven by [$buffer getName], not through a buffer"
+    }
+    set source [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {![string match {sg13g2_buf_*} [[[$source getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$source getInst]
+  }
+  lassign [[$source getInst] getLocation] flop_x flop_y
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins [list [$buffer getName]/A] \
+    -location [list [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}]] \
+    -buffer_name scan_tail -net_name scan_tail
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
