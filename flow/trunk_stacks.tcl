@@ -292,6 +292,13 @@ proc clear_trunk_cells {nets site_width max_sites {reserve 0}} {
       }
     }
   }
+  # Spares and other held cells stay where they are, so a moved cell must also clear them.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+      lappend held $inst
+    }
+  }
   set moved {}
   set stuck 0
   dict for {inst iterms} $cells {
@@ -305,7 +312,7 @@ proc clear_trunk_cells {nets site_width max_sites {reserve 0}} {
         for {set step [expr {$mirror eq $orient}]} {$step <= $max_sites && !$placed} {incr step} {
           foreach sign {1 -1} {
             $inst setLocation [expr {$x + $sign * $step * $site_width}] $y
-            if {![clear_of_cells $inst [dict keys $cells] $site_width]} {
+            if {![clear_of_cells $inst [dict keys $cells] $site_width] || ![clear_of_cells $inst $held 0]} {
               continue
             }
             if {[lsearch -exact -not [lmap iterm $iterms {pin_has_room $iterm}] 1] < 0} {
