@@ -333,7 +333,15 @@ PICTURE := $(if $(filter cire,$(LEVEL)),doc/layout.png,doc/layout_$(LEVEL).png)
 picture: $(FINAL)/$(TOP).def $(FINAL_DB)
 	env CIRE_DEF=$(FINAL)/$(TOP).def $(if $(METAL),CIRE_CHANGE=$(METAL)/metal_change.tsv) CIRE_PICTURE=$(PICTURE) $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
-.PHONY: check-metal-paths clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture ci
+# Overflowing gcell edges of a stage that writes a congestion report (place or route)
+CONGESTION_STAGE   ?= route
+CONGESTION_PICTURE ?= doc/congestion_$(TOP)_$(CONGESTION_STAGE).png
+
+congestion-picture: $(LAYOUT)/$(CONGESTION_STAGE).done
+	env CIRE_DEF=$(LAYOUT)/$(CONGESTION_STAGE).def CIRE_CONGESTION=$(LAYOUT)/$(CONGESTION_STAGE)_congestion.rpt \
+	  CIRE_PICTURE=$(CONGESTION_PICTURE) $(PYTHON) scripts/congestion_picture.py
+
+.PHONY: check-metal-paths clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture congestion-picture ci
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(BASE) $(METAL) $(PATCHED) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST) $(EQUIV_METAL) $(EQUIV_PATCH)

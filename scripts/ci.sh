@@ -39,7 +39,7 @@ if [ "${1:-}" = cire4 ]; then
   step cire4-synthesis make LEVEL=cire4 synth
   step cire4-early-synthesis signoff run signoff/cire4.toml --early build/cire4/synth/cire4.v \
     --out build/cire4/signoff/early-synth
-  step cire4-layout make LEVEL=cire4 layout
+  step cire4-layout make -j2 LEVEL=cire4 layout
   step cire4-early-placed signoff run signoff/cire4.toml --early build/cire4/layout/place.def \
     --out build/cire4/signoff/early-place
   step cire4-floorplan make LEVEL=cire4 check-floorplan
@@ -69,7 +69,7 @@ step metal-compliance make check-compliance
 
 # FLOW AT FULL SIZE FOR THE NEXT RELEASE
 step early-synthesis signoff run signoff/cire.toml --early build/synth/cire.v --out build/signoff/early-synth
-step layout make layout
+step layout make -j2 layout
 step early-placed signoff run signoff/cire.toml --early build/layout/place.def --out build/signoff/early-place
 step floorplan make check-floorplan
 step flow-gate make check-flow
