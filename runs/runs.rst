@@ -313,6 +313,123 @@ figures are in the records.
      - -
      - -
      - -
+   * - 31 cire4 balance on the check's parasitics
+     - ``4efa99c`` and the change
+     - stopped in the ECO stage (trunk stacks after the second route)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5.24
+   * - 32 cire4 cluster drivers from small buffers
+     - ``4efa99c`` and the changes
+     - ECO; spread with derates 0.545 ns, insertion 2.729 ns
+     - +0.190
+     - 0
+     - +0.099
+     - 112
+     - 0
+     - 5.24
+   * - 33 cire4 sg13g2_buf_16 barred in the spine trees
+     - as run 32 and the change
+     - ECO; insertion 3.104 ns, spread 0.682 ns: not kept
+     - +0.151
+     - 0
+     - +0.092
+     - -
+     - 0
+     - 5.24
+   * - 34 cire4 routability-driven placement
+     - working tree
+     - ECO; spread 0.557 ns; placed -0.378 ns
+     - +0.118
+     - 0
+     - +0.100
+     - 109
+     - 0
+     - 5.24
+   * - 35 cire4 density caps over the hot areas
+     - working tree
+     - clock tree; 798 edges, placed -2.320 ns: not kept
+     - -
+     - -
+     - -
+     - 798 (tree stage)
+     - -
+     - 5.24
+   * - 36 cire4 placement density 0.62
+     - working tree
+     - ECO; insertion 3.014 ns, spread 0.670 ns: not kept
+     - +0.155
+     - 0
+     - +0.106
+     - 43
+     - 0
+     - 5.24
+   * - 37 cire4 density 0.62 and gap mouth caps
+     - working tree
+     - stopped in the ECO stage (trunk stacks)
+     - -
+     - -
+     - -
+     - 142
+     - 0
+     - 5.24
+   * - 38 cire4 placement density 0.60
+     - working tree
+     - ECO; insertion 2.891 ns, spread 0.572 ns: not kept
+     - +0.133
+     - 0
+     - +0.103
+     - 17
+     - 0
+     - 5.24
+   * - 39 cire4 scan tails, first form
+     - working tree
+     - stopped in the ECO stage (trunk stacks); placed -0.821 ns
+     - -
+     - -
+     - -
+     - 112
+     - 0
+     - 5.24
+   * - 40 cire4 scan tails at the flop, density 0.60
+     - working tree
+     - ECO; insertion 3.084 ns, spread 0.576 ns: not kept
+     - +0.092
+     - 0
+     - +0.101
+     - 21
+     - 0
+     - 5.24
+   * - 41 cire4 final placement settings
+     - working tree
+     - stopped in the ECO stage (trunk stacks); placed -0.225 ns
+     - -
+     - -
+     - -
+     - 102
+     - 0
+     - 5.24
+   * - 42 cire4 three rounds of trunk mending
+     - run 41's route
+     - ECO; spread 0.595 ns (gates overshot)
+     - +0.216
+     - 0
+     - +0.100
+     - 102
+     - 0
+     - 5.24
+   * - 43 cire4 gate gain from the timer
+     - run 41's route
+     - ECO; spread 0.528 ns, insertion 2.694 ns
+     - +0.204
+     - 0
+     - +0.100
+     - 102
+     - 0
+     - 5.24
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
@@ -320,6 +437,7 @@ Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``12_release.rst``, ``13_extra_rules.rst``, ``14_release.rst``, ``15_power_baseline.rst``, ``16_lane_regions.rst``, ``17_gated_signoff.rst``, ``18_release.rst``, ``19_metal_change_trial.rst``,
 ``20_extra_rules.rst``, ``21_release_2_1_signoff.rst``, ``22_release.rst``,
 ``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
-``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``, and
+``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``,
+``31_cire4_clock_extraction.rst`` (runs 31 to 33), ``34_cire4_placement_and_routes.rst`` (runs 34 to 43), and
 ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.
