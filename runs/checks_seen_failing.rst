@@ -201,3 +201,12 @@ None of the bad inputs is kept in the repository.
      - the netlist writer stops (``chain 15 of the netlist leaves the layout's description
        at position 9``); the shift simulation fails chain 3 (``20 flop values out of
        order``) and exits 1
+   * - congestion picture (``make congestion-picture``)
+     - a copy of ``cire4``'s route-stage congestion report with ``capacity:13`` written as
+       ``capacity=13`` on line 7, one cut off inside an entry, one with a blank last line,
+       one with a malformed number and one with a gcell outside the die
+     - ``line 7 does not parse``, and a one-line fault for each other copy; exit 1 and no
+       picture each time
+   * - trunk stacks of the ECO stage (``flow/eco.tcl``, section TRUNK STACKS)
+     - run 41's route, with the stacks mended and routed for two rounds only
+     - ``trunk stacks still moved aside after the second route``; the stage stops
