@@ -201,20 +201,27 @@ repair_routed_timing -rounds 3 -hold_margin $hold_margin \
 # Sign-off's antenna check found a net at a ratio of 236 that the router's own check passed,
 # after the timing rounds had rerouted it. The ECO therefore repairs to a 20% margin below
 # the rule and routes the repairs.
-repair_antennas sg13g2_antennanp -ratio_margin 20
+repair_antennas $antenna_cell -ratio_margin 20
 detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
 
 # TRUNK STACKS
 # The router can move a new stack aside again for another net, so the stacks are mended
-# and routed for up to three rounds.
-for {set round 1} {[mend_trunk_stacks [clock_trunk_nets]] > 0} {incr round} {
-  if {$round > 3} {
-    error "trunk stacks still moved aside after three rounds"
+# and routed for up to three rounds. Antenna violations there are cured with metal bridges,
+# since a diode's pin has no room for a stack.
+for {set round 1} {1} {incr round} {
+  set broken [lmap net [trunk_nets_with_wire_below [clock_trunk_nets] Metal4] {$net getName}]
+  if {[llength $broken] == 0} {
+    break
   }
+  puts "trunk stacks, round $round: [join [lrange $broken 0 9] {, }]"
+  if {$round > 3} {
+    error "trunk stacks still moved aside after three rounds: [join $broken {, }]"
+  }
+  mend_trunk_stacks [clock_trunk_nets]
   if {[return_crowded_gates] > 0} {
     mend_trunk_stacks [clock_trunk_nets]
   }
-  detailed_route {*}$route_options -output_drc $build_dir/eco_drc.rpt
+  detailed_route {*}$route_options -bridge_antennas -output_drc $build_dir/eco_drc.rpt
 }
 
 # FILL

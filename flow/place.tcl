@@ -112,7 +112,7 @@ insert_buffer -buffer_cell $port_buffer_cell -load_pins $scan_mode_loads -buffer
 # drives functional logic. A buffer beside that flop takes the long wire to the port buffer,
 # so that the functional paths see a short net.
 foreach port [$block getBTerms] {
-  if {![string match {scan_out*} [$port getName]]} {
+  if {!$scan_tail_buffers || ![string match {scan_out*} [$port getName]]} {
     continue
   }
   # Back from the port through its buffers to the chain's last flop

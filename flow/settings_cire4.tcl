@@ -14,6 +14,11 @@ set core_margin_top            15.12
 set band_south                 120.0
 set channel_share              {rasterizer0 0.30 rasterizer1 0.30 deconvolution 0.40}
 
+# PLACEMENT
+# The last flop of a scan chain drove the wire to its scan_out pin, 1,120 um away, beside
+# its functional loads, and set the placed timing at -0.595 ns (run 28).
+set scan_tail_buffers          1
+
 # SPARE CELLS
 # 14 clusters of 32 cells, 448 in all, about 0.5% of the placed cells
 set spare_channel_clusters     2

@@ -569,6 +569,39 @@ proc mend_trunk_stacks {nets} {
     set missed [lay_trunk_stacks $nets 0]
     puts "trunk_stacks mirrored the cells of [llength $nets] trunk nets, $missed pins still without room"
   }
+  # An antenna diode that a repair put on a trunk net has no room for a stack on its pin
+  # anywhere, so it goes, and the rounds that follow cure the net with metal bridges.
+  set diodes {}
+  set kept {}
+  foreach iterm $::missed_pins {
+    if {[[[$iterm getInst] getMaster] getName] eq $::antenna_cell} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend kept $iterm
+    }
+  }
+  set diode_nets {}
+  foreach diode [lsort -unique $diodes] {
+    foreach iterm [$diode getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend diode_nets $net
+      }
+    }
+    odb::dbInst_destroy $diode
+    incr missed -1
+  }
+  if {[llength $diodes] > 0} {
+    set diode_nets [lsort -unique $diode_nets]
+    lappend broken {*}$diode_nets
+    set broken [lsort -unique $broken]
+    incr missed [lay_trunk_stacks $diode_nets 0]
+    set ::missed_pins [concat $kept $::missed_pins]
+    puts "trunk_stacks removed [llength [lsort -unique $diodes]] antenna diodes from trunk nets"
+  }
 
   # other nets in the way of a new stack are routed again
   set ripped 0
