@@ -193,6 +193,9 @@ puts [format "gate balance: %d gates moved up, %d delayed; sinks %.3f to %.3f ns
 # TIMING
 # Setup and hold are repaired on extracted wires at both corners, and each round is routed,
 # extracted and kept only if it gains.
+if {$signal_max_slew ne ""} {
+  set_max_transition $signal_max_slew [current_design]
+}
 repair_routed_timing -rounds 3 -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules] \
   -route_args [concat $route_options [list -output_drc $build_dir/eco_drc.rpt]]

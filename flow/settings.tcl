@@ -47,6 +47,7 @@ set macro_input_delay_cell     sg13g2_dlygate4sd3_1
 set port_buffer_cell           sg13g2_buf_4
 set scan_tail_buffers          0          ;# a buffer beside each chain's last flop for the scan_out wire
 set antenna_cell               sg13g2_antennanp
+set signal_max_slew            {}         ;# ns at the slow corner, held in the ECO stage's repair; empty: the libraries' limit
 set dont_use_cells             {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SPARE CELLS

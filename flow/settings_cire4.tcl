@@ -51,5 +51,12 @@ set clock_spine_repeaters      2
 # narrows to bring more gated branches to the middle.
 set clock_gate_window          0.16
 
+# ECO
+# The libraries allow 2.5 ns of slew, and a weak gate drove 0.14 pF at 1.78 ns in run 44.
+# That path read 0.23 ns worse on the hand-off extraction than in sign-off, and set the
+# slow timing model's minimum period at 8.099 ns, so the ECO stage's repair holds signal
+# nets to 1.0 ns.
+set signal_max_slew            1.0
+
 # PINS
 set pin_table_file             pins_cire4.tsv
