@@ -430,6 +430,24 @@ figures are in the records.
      - 102
      - 0
      - 5.24
+   * - 44 cire4 sign-off before the release
+     - ``84058bf``
+     - clean checkout: ``make LEVEL=cire4 signoff`` with ``--record``, 10 passed, SIGNOFF PASS, 29 checks; slow timing model's minimum period 8.099 ns
+     - +0.126 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 102
+     - 0
+     - 5.24, 72.2%
+   * - 45 cire4 signal slew held to 1.0 ns in the ECO stage
+     - run 41's route and the change
+     - ECO; slow model minimum period 7.757 ns, spread 0.528 ns
+     - +0.305
+     - 0
+     - +0.100
+     - 102
+     - 0
+     - 5.24
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
@@ -438,6 +456,7 @@ Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``20_extra_rules.rst``, ``21_release_2_1_signoff.rst``, ``22_release.rst``,
 ``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
 ``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``,
-``31_cire4_clock_extraction.rst`` (runs 31 to 33), ``34_cire4_placement_and_routes.rst`` (runs 34 to 43), and
+``31_cire4_clock_extraction.rst`` (runs 31 to 33), ``34_cire4_placement_and_routes.rst`` (runs 34 to 43), ``44_cire4_timing_model.rst`` (runs 44
+and 45), and
 ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.
