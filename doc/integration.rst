@@ -553,10 +553,11 @@ macro, Liberty library and cell, netlist module, SPEF design), so its views cann
 mistaken for those of ``cire``, and a chip may hold either. Whatever this section leaves
 out is as described above for ``cire``.
 
-The figures of this section come from ``make LEVEL=cire4 handoff`` on a rebuild of run
-28's layout at commit ``4efa99c``, whose routed DEF is the one that run 28 signed off
-(sha256 ``4f77035b...``), unless another run is named. The views are to be written again
-from the release layout of ``cire4``, and the tables below renewed with them.
+The figures of this section come from the hand-off views that ``make LEVEL=cire4
+signoff`` wrote and checked in run 46, a clean checkout of commit ``394e546``, unless
+another run is named. Their routed DEF (sha256 ``ced9ec3a...``) is the layout of release
+1.0 of ``cire4``, the block of commit ``96ebfda`` (Releases and open items, section Release
+1.0 of ``cire4``).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -599,8 +600,8 @@ The supply pins are 59 TopMetal1 shapes (VDD 30, VSS 29). The straps are 6.0 um 
 over the full core height. The SRAM grids add three VDD and two VSS pieces over the macro
 columns (y = about 124.5 to 1,735.2 um, one of them 3.0 um wide). With the chip's TopMetal2
 assumed as for ``cire`` (Power grid), the first VDD crossing row at y = 40.12 um, there
-are 588 VDD and 545 VSS feed points, and sign-off reads a static drop of 0.32% at them
-(run 28). The block's allotment of 0.5% of each rail stands.
+are 588 VDD and 545 VSS feed points, and sign-off reads a static drop of 0.42% on VDD and
+0.36% on VSS at them (run 46). The block's allotment of 0.5% of each rail stands.
 
 Function seen by the firmware
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,13 +620,13 @@ event period, 8,192/LANES                      1,024 cycles (8.19 us)   2,048 cy
 events accepted per second, at most            122,070                  61,035
 CLOSE to the swap, at most 8,192/LANES + 76    1,100 cycles             2,124 cycles
 pass at ``K`` = 15                             115,200 cycles + fill    230,400 cycles + fill
-pass at ``K`` = 15, measured by the testbench  115,472 cycles           230,669 cycles (run 28)
+pass at ``K`` = 15, measured by the testbench  115,472 cycles           230,669 cycles (run 46)
 one iteration at ``K`` = 15 (two passes)       about 1.86 ms            about 3.70 ms
 =============================================  =======================  =======================
 
 A result with ``N`` iterations takes ``N`` times the iteration, then at least 1,025
 cycles on the image link, as in ``cire``. The event period was measured as 2,048 cycles
-with ``evt_valid`` always high (run 28). After a core reset ``evt_ready`` stays low for the
+with ``evt_valid`` always high (run 46). After a core reset ``evt_ready`` stays low for the
 same 512 cycles while both frames are cleared.
 
 Instance names
@@ -645,8 +646,8 @@ Clocks and timing model
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The clocks, modes, resets and the model's arcs are as in ``cire`` (Clocks, Resets, Timing
-model). The block's own clock report gives a ``clk_core`` insertion of 2.673 ns from the
-southwest entry and a spread with derates of 0.557 ns (run 28). The port budgets count
+model). The block's own clock report gives a ``clk_core`` insertion of 2.694 ns from the
+southwest entry and a spread with derates of 0.528 ns (run 46). The port budgets count
 from the block's registers here too, so the chip's tree must reach the ``clk_core`` pin
 earlier than its own registers by about the block's insertion. With a chip tree balanced
 to the pin instead, the event and image inputs would need about 1.5 to 1.7 ns of hold
@@ -655,16 +656,30 @@ after the edge (table below). The model's area is the outline, 5,384,486 um2.
 ==========================================  =====  =======  =====
 figure, ns                                  slow   typical  fast
 ==========================================  =====  =======  =====
-``clk_core`` tree path in the model, early  2.168    1.404  0.962
-``clk_core`` tree path in the model, late   2.482    1.638  1.154
-``clk_core`` minimum period in the model    7.812    4.879  3.239
+``clk_core`` tree path in the model, early  2.221    1.444  0.985
+``clk_core`` tree path in the model, late   2.502    1.621  1.144
+``clk_core`` minimum period in the model    7.757    4.894  3.291
 ``hclk`` tree path in the model, early      0.546    0.341  0.229
-``hclk`` tree path in the model, late       0.568    0.357  0.241
-``hclk`` minimum period in the model        3.713    2.522  1.836
+``hclk`` tree path in the model, late       0.570    0.357  0.242
+``hclk`` minimum period in the model        3.709    2.524  1.839
 ==========================================  =====  =======  =====
 
 The tree paths are those at the sharpest input edge. The fast minimum periods are
 estimates, for the reason given under Timing model.
+
+The model's minimum period for ``clk_core`` is the period less the worst ``clk_core``
+setup slack that the layout tool's timer reads on the hand-off netlist and SPEF under the
+block's own constraints. At the slow corner 7.757 ns thus stands for +0.243 ns, where
+sign-off reads +0.321 ns (run 46).
+
+Run 44's layout gave 8.099 ns, above the 8 ns period. On its worst path, from
+``u_cire.u_frame_a_bank0.dout[0]`` to ``u_cire.u_accum.g_bank[0].din_b[21]``, an
+``sg13g2_a21oi_1`` drove a long net at a slew of 1.78 ns, inside the libraries' 2.5 ns, and
+the hand-off views read that path 0.23 ns worse than sign-off. Whether the extraction or
+the timers' handling of so slow an edge makes the difference was not traced. The ECO
+stage's timing repair now holds signal nets to 1.0 ns of slew at the slow corner, which
+took the slow model to 7.757 ns with the clock unchanged (run 45, run record cire4
+sign-off before the release and the slow timing model).
 
 ``make LEVEL=cire4 handoff`` holds each corner's model against the routed block as for
 ``cire``, with the same sample ports, conditions and bound of 10 ps. The largest
@@ -673,26 +688,26 @@ difference is 2 ps.
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
 port            figure                     slow model  slow block  typical model  typical block  fast model  fast block
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
-evt_data[0]     setup                          -1.002      -1.003         -0.694         -0.694      -0.520      -0.520
-evt_data[0]     hold                            1.473       1.474          1.005          1.005       0.729       0.729
-evt_data[95]    setup                          -1.113      -1.113         -0.754         -0.754      -0.555      -0.555
-evt_data[95]    hold                            1.580       1.580          1.061          1.061       0.760       0.760
-img_ready       setup                           0.262       0.262          0.079          0.078      -0.026      -0.027
-img_ready       hold                            1.663       1.663          1.120          1.120       0.823       0.823
-img_data[0]     clock to output, latest         3.125       3.125          2.021          2.020       1.396       1.396
-img_data[0]     clock to output, earliest       2.748       2.750          1.768          1.768       1.215       1.215
-img_data[63]    clock to output, latest         3.167       3.165          2.046          2.045       1.417       1.416
-img_data[63]    clock to output, earliest       2.789       2.789          1.793          1.793       1.233       1.233
-ahb_haddr[0]    setup                           1.952       1.952          1.173          1.173       0.739       0.738
-ahb_haddr[0]    hold                           -0.085      -0.085         -0.043         -0.043      -0.015      -0.015
-ahb_haddr[11]   setup                           1.962       1.962          1.164          1.164       0.713       0.713
-ahb_haddr[11]   hold                            0.073       0.073          0.055          0.055       0.042       0.042
-ahb_hrdata[0]   clock to output, latest         1.256       1.255          0.780          0.779       0.513       0.513
-ahb_hrdata[0]   clock to output, earliest       1.099       1.099          0.678          0.678       0.446       0.446
-ahb_hrdata[31]  clock to output, latest         1.238       1.238          0.769          0.769       0.507       0.507
-ahb_hrdata[31]  clock to output, earliest       1.084       1.084          0.670          0.670       0.442       0.442
-irq             clock to output, latest         1.267       1.266          0.786          0.785       0.516       0.516
-irq             clock to output, earliest       1.108       1.108          0.683          0.683       0.449       0.449
+evt_data[0]     setup                          -1.054      -1.055         -0.714         -0.714      -0.524      -0.524
+evt_data[0]     hold                            1.518       1.518          1.015          1.016       0.728       0.728
+evt_data[95]    setup                          -1.048      -1.048         -0.721         -0.721      -0.540      -0.540
+evt_data[95]    hold                            1.520       1.520          1.030          1.030       0.749       0.749
+img_ready       setup                           0.229       0.229          0.066          0.065      -0.025      -0.025
+img_ready       hold                            1.686       1.686          1.117          1.117       0.801       0.801
+img_data[0]     clock to output, latest         3.255       3.255          2.107          2.106       1.454       1.453
+img_data[0]     clock to output, earliest       2.866       2.868          1.846          1.846       1.265       1.265
+img_data[63]    clock to output, latest         3.332       3.332          2.135          2.134       1.458       1.457
+img_data[63]    clock to output, earliest       2.935       2.937          1.872          1.872       1.272       1.272
+ahb_haddr[0]    setup                           1.882       1.882          1.135          1.135       0.715       0.714
+ahb_haddr[0]    hold                           -0.090      -0.089         -0.045         -0.045      -0.016      -0.016
+ahb_haddr[11]   setup                           1.804       1.803          1.096          1.096       0.670       0.670
+ahb_haddr[11]   hold                            0.069       0.069          0.053          0.053       0.041       0.041
+ahb_hrdata[0]   clock to output, latest         1.260       1.259          0.782          0.782       0.514       0.514
+ahb_hrdata[0]   clock to output, earliest       1.102       1.102          0.680          0.680       0.448       0.448
+ahb_hrdata[31]  clock to output, latest         1.241       1.240          0.771          0.770       0.508       0.508
+ahb_hrdata[31]  clock to output, earliest       1.086       1.086          0.671          0.671       0.442       0.442
+irq             clock to output, latest         1.272       1.271          0.789          0.789       0.518       0.518
+irq             clock to output, earliest       1.113       1.113          0.686          0.686       0.451       0.451
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
 
 Against ``cire`` at the slow corner (the ``cire`` figures are those given above for
@@ -701,12 +716,12 @@ release 2.1, on the layout of run 21):
 =============================================  ============  ============
 figure                                         ``cire``      ``cire4``
 =============================================  ============  ============
-``evt_data[0]`` setup                          -1.085        -1.002
-``evt_data[0]`` hold                           1.577         1.473
-``img_data[0]`` clock to output, latest        3.523         3.125
-``ahb_hrdata[0]`` clock to output, latest      1.148         1.256
-``irq`` clock to output, latest                1.122         1.267
-``clk_core`` reference arrival, early, late    2.362, 2.665  2.203, 2.497
+``evt_data[0]`` setup                          -1.085        -1.054
+``evt_data[0]`` hold                           1.577         1.518
+``img_data[0]`` clock to output, latest        3.523         3.255
+``ahb_hrdata[0]`` clock to output, latest      1.148         1.260
+``irq`` clock to output, latest                1.122         1.272
+``clk_core`` reference arrival, early, late    2.362, 2.665  2.260, 2.547
 =============================================  ============  ============
 
 Constraint files
@@ -719,19 +734,19 @@ arrivals are these:
 ========  =======  ==================================================================  =====  =====
 clock     corner   reference register                                                  early  late
 ========  =======  ==================================================================  =====  =====
-clk_core  slow     ``u_cire.g_lane[0].u_lane.col_table[6][6]$_DFF_PP0_``               2.203  2.497
-hclk      slow     ``u_cire.u_cdc_bridge.result_last$_DFF_PN0_``                       0.555  0.630
-clk_core  fast     ``u_cire.g_conv_lane[0].u_conv_lane.partial_high[13]$_DFFE_PP0P_``  0.989  1.136
-hclk      fast     ``u_cire.u_ahb.ahb_hrdata[10]$_DFF_PN0_``                           0.230  0.264
-clk_core  typical  ``u_cire.g_conv_lane[0].u_conv_lane.acc[9]$_DFF_PP0_``              1.428  1.629
-hclk      typical  ``u_cire.u_ahb.ahb_hrdata[20]$_DFF_PN0_``                           0.345  0.393
+clk_core  slow     ``u_cire.u_angle_tables.s3_row[18]$_DFF_PP0_``                      2.260  2.547
+hclk      slow     ``u_cire.u_ahb.ahb_hrdata[31]$_DFF_PN0_``                           0.556  0.630
+clk_core  fast     ``u_cire.u_angle_tables.row_table[4][7]$_DFF_PP0_``                 1.005  1.157
+hclk      fast     ``u_cire.u_ahb.u_error_sync.meta$_DFF_PN0_``                        0.230  0.264
+clk_core  typical  ``u_cire.u_angle_tables.row_table[31][29]$_DFF_PP0_``               1.454  1.665
+hclk      typical  ``u_cire.u_ahb.req_addr[10]$_DFFE_PN0P_``                           0.345  0.393
 ========  =======  ==================================================================  =====  =====
 
-For example, the event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.697 ns
-(``-max``) and 2.203 ns (``-min``) at the slow corner, and the image link's 4.0 ns gives
-``img_data`` an output delay of 1.797 ns (``-max``) and -2.497 ns (``-min``). Every input
+For example, the event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.747 ns
+(``-max``) and 2.260 ns (``-min``) at the slow corner, and the image link's 4.0 ns gives
+``img_data`` an output delay of 1.740 ns (``-max``) and -2.547 ns (``-min``). Every input
 reads the same slack as under the block's own constraints, and outputs read up to
-0.118 ns less at the slow corner, 0.102 ns at the typical and 0.075 ns at the fast one.
+0.166 ns less at the slow corner, 0.127 ns at the typical and 0.072 ns at the fast one.
 The timer reports the clock pins of the 56 spare flops as unclocked and no other pin.
 
 Scan chains
@@ -779,17 +794,17 @@ naming and rules of ``cire`` (Spare cells): two clusters up each channel
 one under and one over each channel. None is used, so all 56 spare flops are without a
 clock.
 
-The block takes 112.8 mW on the testbench's workload at the typical corner, against
-141.6 mW for release 2.1 (run 28, sign-off's power groups):
+The block takes 108.1 mW on the testbench's workload at the typical corner, against
+141.6 mW for release 2.1 (run 46, sign-off's power groups):
 
 ==============  ===========  ==============
 part            ``cire4``    release 2.1
 ==============  ===========  ==============
-clock           33.8 mW      44.2 mW
-sequential      37.0 mW      45.5 mW
-combinational   10.1 mW      14.8 mW
+clock           29.4 mW      44.2 mW
+sequential      36.9 mW      45.5 mW
+combinational   9.9 mW       14.8 mW
 SRAM            31.9 mW      37.1 mW
-total           112.8 mW     141.6 mW
+total           108.1 mW     141.6 mW
 ==============  ===========  ==============
 
 Hand-off views of ``cire4``
@@ -797,10 +812,10 @@ Hand-off views of ``cire4``
 
 ``make LEVEL=cire4 handoff`` builds the views of ``cire4`` from the routed database of its
 ECO stage, with the checks of ``cire`` (Hand-off views), and stops on the first that fails.
-On the rebuild of run 28's layout, from an empty hand-off folder, it wrote every view and
-passed every check in 4 min 12 s with four threads. Every one of its checks was also seen
-to fail on a bad copy of a ``cire4`` view or of the layout data that it is written from
-(Project checks seen to fail).
+``make LEVEL=cire4 signoff`` runs it after sign-off, and in run 46 it wrote every view and
+passed every check. Every one of its checks was also seen to fail on a bad copy of a
+``cire4`` view or of the layout data that it is written from (Project checks seen to
+fail).
 
 .. list-table::
    :header-rows: 1
@@ -810,13 +825,13 @@ to fail on a bad copy of a ``cire4`` view or of the layout data that it is writt
      - contents
      - checked
    * - ``cire4.gds``
-     - routed block with the kit's cells and SRAM layouts merged, 290 cells, no metal
+     - routed block with the kit's cells and SRAM layouts merged, 286 cells, no metal
        fill
-     - written from the DEF that run 28 signed off, where sign-off's DRC found no marker
-       in the main rules and LVS passed; the kit's extra rules were not run on ``cire4``
+     - written from the DEF that run 46 signed off, where sign-off's DRC found no marker
+       in the main rules and LVS passed; the kit's extra rules: no marker (run 47)
    * - ``cire4.lef``
      - abstract as for ``cire``, 1,170 Metal5 strips, 192 KB
-     - 0 of 75,031 Metal5 shapes of the block within the spacing of a reserved track; 0 of
+     - 0 of 76,924 Metal5 shapes of the block within the spacing of a reserved track; 0 of
        1,170 strips touch a reserved track; height 1,170.00 reserved pitches; read back
        with the kit's LEF, 0 problems
    * - ``cire4_<corner>.lib``
@@ -851,6 +866,6 @@ Unchanged from ``cire``
 * The kinds, corners and construction of the hand-off views and their checks.
 
 What ``cire`` leaves unchecked on its views is unchecked on these as well (Hand-off
-views). The ``cire4`` layout also keeps the open items of its sign-off, among them the
-``clk_core`` spread, which is 7 ps short of its margin (Specification, section Clock tree
-of ``cire4``).
+views). The ``cire4`` layout also keeps the open items of its release (Releases and open
+items, section Status), among them 102 gcell edges over capacity in the route stage's
+global routing, which detailed routing clears.

@@ -84,6 +84,18 @@ mends once right after the gate balance, and returns to its own net any gate tha
 balance moved up where the stacks of its two clock pins do not fit; in runs 42 and 43 no
 gate needed that.
 
+The same rounds met ``cire``'s flow from RTL, which CI runs for its next release. There
+the route stage had hung two antenna diodes on trunk nets, one of them the spine
+``clk_tap_2``, and a diode's pin has no room for a stack anywhere. The ECO stage now
+removes such a diode and cures the net with metal bridges in the rounds that follow
+(``detailed_route -bridge_antennas``, which adds no cells). Spine repeaters, which
+keep ``cire4``'s spines under the antenna rule, were tried for ``cire`` too, and left the
+second repeater's net of spine 0 below Metal4 after every round, so ``cire`` keeps its
+spines as they were. The scan tail buffers are a setting of ``cire4`` alone for the same
+reason: ``cire``'s flow from RTL stays as CI last passed it. With those settings it passes
+the flow gate (setup +0.328 ns, hold +0.103 ns, no router violation). In ``cire4``'s runs
+the rounds met no antenna violation and no diode, so none of this changes its layout.
+
 A second fault showed in run 34's clock tree stage: a trunk cell moved off a stitch came
 to rest on a spare cell, which is held in place, and the placement check failed. Cells
 moved there now also clear the held cells.

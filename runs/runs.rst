@@ -448,6 +448,33 @@ figures are in the records.
      - 102
      - 0
      - 5.24
+   * - 46 cire4 sign-off of record, release 1.0
+     - ``394e546``
+     - clean checkout: ``make LEVEL=cire4 signoff`` with ``--record``, 10 passed, SIGNOFF PASS, 30 checks; spread 0.528 ns
+     - +0.321 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 102
+     - 0
+     - 5.24, 72.2%
+   * - 47 cire4 extra DRC rules
+     - ``394e546`` and the setting
+     - ``--only drc`` with the extra rules on run 46's layout: 862 rules, no marker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 48 cire4 release run
+     - ``96ebfda``
+     - ``--release`` in run 46's checkout: SIGNOFF PASS, 31 checks
+     - +0.321 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - -
+     - 0
+     - 5.24, 72.2%
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
@@ -457,6 +484,6 @@ Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
 ``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``,
 ``31_cire4_clock_extraction.rst`` (runs 31 to 33), ``34_cire4_placement_and_routes.rst`` (runs 34 to 43), ``44_cire4_timing_model.rst`` (runs 44
-and 45), and
+and 45), ``46_cire4_release.rst`` (runs 46 to 49), and
 ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.

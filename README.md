@@ -9,12 +9,12 @@ AHB-Lite slave on its own clock sets it up. The block is one flat level on IHP S
 
 The same RTL builds two levels. `cire` has eight lanes and is the block of release 2.1.
 `cire4` has four lanes for a lower-cost camera, and its top `cire4` wraps `cire` at
-LANES = 4.
+LANES = 4. It is the block of release 1.0 of `cire4`.
 
 | level | lanes | top | state |
 |---|---|---|---|
 | `cire` | 8 | `cire` | release 2.1, signed off (runs 21, 22), and again at the two-level RTL (run 24) |
-| `cire4` | 4 | `cire4`, the block at LANES = 4 | RTL frozen, SIGNOFF PASS (run 28), not signed off because one clock margin is short, not released |
+| `cire4` | 4 | `cire4`, the block at LANES = 4 | release 1.0 of `cire4`, signed off (run 46), release run SIGNOFF PASS (run 48) |
 
 <img src="doc/layout.png" width="640" alt="routed cire: placed cells by unit, SRAM columns, the clk_core trunk and the spares of release 2.1">
 
@@ -32,8 +32,8 @@ metal and via layers only. The figures are from run 21, in which `make signoff` 
 commit, made the change and gave SIGNOFF PASS with the locked limits and the outline goal,
 and every project script passed. Run 17 gives release 2.0's figures, and where the two
 differ both are given. At the two-level RTL (commit `e9fccad`) sign-off passes again with
-every figure of run 21 (run 24). Releases, further figures and the history are in
-`doc/releases.rst`.
+every figure of run 21 (run 24), and at the release commit of `cire4` (`96ebfda`) it gives
+RUN49 (run 49). Releases, further figures and the history are in `doc/releases.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,31 +59,35 @@ every figure of run 21 (run 24). Releases, further figures and the history are i
 
 ## Targets of `cire4`
 
-In a clean checkout of commit `06ddbbe`, `SIGNOFF_FLAGS=--record make LEVEL=cire4 signoff`
-built the level from RTL to GDS and ran the whole sign-off of `signoff/cire4.toml` and
-every project check (run 28). Every figure below is from that run unless its row says
-otherwise. `cire4` is not signed off, because the `clk_core` spread misses the plan's
-margin after three attempts, and it is not released. The routed level is pictured in
-[doc/layout_cire4.png](doc/layout_cire4.png) (`make LEVEL=cire4 picture`, run 28).
+In a clean checkout of commit `394e546`, `SIGNOFF_FLAGS=--record make LEVEL=cire4 signoff`
+built the level from RTL to GDS, ran the whole sign-off of `signoff/cire4.toml` with the
+locked limits, wrote and checked the hand-off views and ran every project check (run 46).
+Every figure below is from that run unless its row says otherwise. Release 1.0 of `cire4`
+is the block of commit `96ebfda` (tag `cire4-v1.0`). The picture in
+[doc/layout_cire4.png](doc/layout_cire4.png) is the release layout of run 46 (the picture
+script of `make LEVEL=cire4 picture` on its final DEF).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 10 of 10 steps | 28 |
-| setup, three modes and corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.264 ns (func, slow), +6.489 ns (shift, capture) | 28, sign-off `slack` |
-| hold, three modes and corners | met | +0.103 ns (fast), +0.333 ns (slow) | 28, sign-off `slack` |
-| port budgets | as `cire` | constrained as given, met | 28, sign-off `sdc`, `slack` |
-| throughput | one event per 8,192/LANES cycles | 2,048 cycles at 4 lanes, product 8,192 | 28, bench `+test=workload` |
-| Richardson-Lucy pass at K = 15 | about 230,400 cycles, product with the lanes at most 937,280 | 230,669 cycles, product 922,676 | 28, bench `+test=k15` |
-| size | about 70,000 instances (estimate), planned size 140,000 | 76,306 synthesized, 100,762 placed | 23, 28 |
-| outline | 1.4:1, 61% at the start, fixed at freeze | 2,739.36 x 1,965.60 um, 72.8% routed | 28, sign-off `goals` |
-| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.673 ns | 28, `make LEVEL=cire4 check-clock` |
-| `clk_core` spread with derates | at most 0.6 ns with 50 ps of margin | 0.557 ns, 7 ps short of the margin | 28, `make LEVEL=cire4 check-clock` |
-| clock pin slew at typical | at most 150 ps | 32.2 ps | 28, sign-off `clocks` |
-| static IR drop | at most 3% per rail | 0.32% | 28, sign-off `ir` |
-| compliance (trunk below Metal4, reserved Metal5 tracks, unpadded cells) | 0, 0, 0 | 0, 0, 0 | 28, `make LEVEL=cire4 check-compliance` |
-| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean | 28, sign-off `drc`, `lvs` |
-| function checks | bench, coverage, mutants | 12 runs, 5 error interrupt runs and 8 frame maximum runs pass, lines 99.9%, branches 98.5%, mutants 28 of 30 caught | 29, sign-off |
-| power on the workload | (release 2.1: 141.6 mW) | 112.8 mW (clock 33.8, sequential 37.0, combinational 10.1, SRAM 31.9 mW) | 28, sign-off `power`, `make LEVEL=cire4 power-breakdown` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 10 of 10 steps | 46 |
+| setup, three modes and corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.321 ns (func, slow), +6.499 ns (shift, capture) | 46, sign-off `slack` |
+| hold, three modes and corners | met | +0.067 ns (fast), +0.257 ns (slow) | 46, sign-off `slack` |
+| port budgets | as `cire` | constrained as given, met | 46, sign-off `sdc`, `slack` |
+| throughput | one event per 8,192/LANES cycles | 2,048 cycles at 4 lanes, product 8,192 | 46, bench `+test=workload` |
+| Richardson-Lucy pass at K = 15 | about 230,400 cycles, product with the lanes at most 937,280 | 230,669 cycles, product 922,676 | 46, bench `+test=k15` |
+| size | about 70,000 instances (estimate), planned size 140,000 | 76,293 synthesized, 99,010 placed | 46, sign-off `size` |
+| outline | 1.4:1, 61% at the start, fixed at freeze | 2,739.36 x 1,965.60 um, 72.2% routed | 46, sign-off `goals` |
+| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.694 ns | 46, `make LEVEL=cire4 check-clock` |
+| `clk_core` spread with derates | at most 0.6 ns with 50 ps of margin | 0.528 ns, 72 ps of margin (skew 0.235 ns) | 46, `make LEVEL=cire4 check-clock` |
+| clock pin slew at typical | at most 150 ps | 57.5 ps | 46, sign-off `clocks` |
+| static IR drop | at most 3% per rail | 0.42% on the worse rail | 46, sign-off `ir` |
+| compliance (trunk below Metal4, reserved Metal5 tracks, unpadded cells) | 0, 0, 0 | 0 (1,856 trunk nets), 0, 0 | 46, `make LEVEL=cire4 check-compliance` |
+| placed timing before the clock tree | about 5% of the period | -0.225 ns, 2.8% | 46, placement stage |
+| global-route overflow at the route stage | none | 102 gcell edges, cleared by detailed routing (open) | 46, route stage |
+| slow timing model, `clk_core` minimum period | within the 8 ns period | 7.757 ns (8.099 ns in run 44, before run 45's slew repair) | 46, `make LEVEL=cire4 handoff`; 44, 45 |
+| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean; 0 markers in the extra rules | 46, sign-off `drc`, `lvs`; 47 |
+| function checks | bench, coverage, mutants, faults | 12 runs pass, lines 99.9%, branches 98.5%, mutants 28 of 30 caught, faults 7 of 7 | 46, sign-off |
+| power on the workload | (release 2.1: 141.6 mW) | 108.1 mW (clock 29.4, sequential 36.9, combinational 9.9, SRAM 31.9 mW) | 46, sign-off `power`, `make LEVEL=cire4 power-breakdown` |
 
 ## Status
 
@@ -99,12 +103,11 @@ are in `doc/releases.rst`, section Status.
 * `cire` open: no ATPG was run, and release 2.1's five new flops lie outside the chains.
 * `cire` open: five mutants survive, crosstalk on the changed nets was not analysed, and
   the abstract was not tried in a chip-level router or antenna run.
-* `cire4` closed: one RTL and one bench source for LANES in {4, 8}, and a first full pass
-  from RTL to GDS with the whole sign-off.
-* `cire4` open: the `clk_core` spread misses the plan's margin after three attempts, and
-  placed timing before the clock tree is above its aim.
-* `cire4` open: two mutants survive, and the extra DRC rules, the release run and its
-  part of the integration notes are later work.
+* `cire4` closed: one RTL and one bench source for LANES in {4, 8}, the `clk_core` spread
+  margin, placed timing and the slow timing model (runs 44 to 46), the error interrupt
+  faults, the hand-off views, the extra DRC rules (0 markers, run 47) and the release run (SIGNOFF PASS, 31 checks, run 48).
+* `cire4` open: 102 gcell edges over capacity at the route stage, the trunk repair's
+  dependence on the router, the clock buffers' power, two surviving mutants, and no ATPG.
 
 ## Building and testing
 
