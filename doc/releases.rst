@@ -30,7 +30,8 @@ The release rests on these runs:
 * Run 48 ran ``signoff run signoff/cire4.toml --release`` in the checkout of run 46,
   brought to ``96ebfda``: SIGNOFF PASS, 31 checks (lock, record and every other check; frozen, rebuilt and levels not applicable). At a release only the level's own bench counts for mutants, so the draw has a third survivor (the frame maximum's compare bit, which the frame maximum bench catches); the bar is still met.
 * Run 49, in a clean checkout of ``96ebfda``, ran ``make signoff`` for ``cire``, to show
-  that release 2.1 still builds from the same tree: RUN49.
+  that release 2.1 still builds from the same tree: SIGNOFF PASS, 32 checks, the record check
+  equal to run 21's figures, 9 of 9 steps, and release 2.1's DEF (sha256 ``5fcbbcff...``).
 
 Run 44 used the same command in a clean checkout of ``84058bf`` and gave SIGNOFF PASS
 with 29 checks. No locked limits stood beside that checkout, so the lock check did not
@@ -164,7 +165,7 @@ signoff`` gives SIGNOFF PASS at ``cire`` again (32 checks), on release 2.1's lay
 every figure of run 21, and the metal equivalence, the lockstep against release 2.1's RTL
 and every project check pass (run 24, run record cire sign-off at the two-level RTL).
 In a clean checkout of ``96ebfda``, the release commit of ``cire4``, ``make signoff``
-gives RUN49 (run 49).
+gives SIGNOFF PASS with 32 checks and every figure of run 21, on the same DEF (run 49).
 
 What a chip team and the firmware change between 2.0 and 2.1 is in the Integration notes,
 section Changes from release 2.0. In short, the GDS (Metal1 to Metal4 and Via1 to Via3
@@ -421,8 +422,8 @@ Closed for ``cire``
   ``739d195`` gave SIGNOFF PASS with 32 checks (run 22), and at the two-level RTL sign-off
   gave SIGNOFF PASS with 32 checks and the same figures (run 24).
 * CI of both levels (``.ci/run`` in a clean clone with an empty ``HOME``) gave 26 passed
-  and 0 failed, at ``20f2b12`` in 25 minutes and again at ``825330e`` in 1,878 s beside a
-  sign-off run.
+  and 0 failed, at ``20f2b12`` in 25 minutes, at ``825330e`` in 1,878 s beside a
+  sign-off run, and at the release commit ``96ebfda`` of ``cire4`` in 1,809 s beside run 49.
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, run
   in CI.
 * The project's own checks pass (floorplan, flow gate, clock, scan enable timing,

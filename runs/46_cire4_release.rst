@@ -72,8 +72,19 @@ route-stage overflow (edges)         120             102
 slow model, min. period              7.812 ns        7.757 ns
 ===================================  ==============  ==============
 
-Run 49 (``make signoff`` for ``cire`` in a clean clone of ``96ebfda``) is in the
-following section.
+Run 49: ``make signoff`` for ``cire`` in a clean clone of ``96ebfda`` from 09:12 to 10:07,
+since the hand-off scripts, the make rules and the ECO stage changed for this release.
+``make base`` built release 2.0's layout from its commit and ``make metal`` made release
+2.1's change; the final DEF has sha256 ``5fcbbcff...``, run 21's.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS cire: 32 passed; not applicable: rebuilt, levels
+   9 passed, 0 failed
+
+CI ran beside it in a clean clone of ``96ebfda`` with an empty ``HOME``: 26 passed, 0 failed,
+in 1,809 s.
 
 Left open at the release: the route-stage overflow of 102 gcell edges (cleared by
 detailed routing; cause in the record of runs 34 to 43), the clock buffers' power set by

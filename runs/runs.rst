@@ -475,6 +475,15 @@ figures are in the records.
      - -
      - 0
      - 5.24, 72.2%
+   * - 49 cire sign-off at cire4's release commit
+     - ``96ebfda``
+     - clean checkout: ``make signoff``, 9 passed, SIGNOFF PASS, 32 checks, run 21's DEF and figures
+     - +0.492 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - -
+     - 0
+     - 6.48, 71.0%
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,

@@ -33,7 +33,7 @@ commit, made the change and gave SIGNOFF PASS with the locked limits and the out
 and every project script passed. Run 17 gives release 2.0's figures, and where the two
 differ both are given. At the two-level RTL (commit `e9fccad`) sign-off passes again with
 every figure of run 21 (run 24), and at the release commit of `cire4` (`96ebfda`) it gives
-RUN49 (run 49). Releases, further figures and the history are in `doc/releases.rst`.
+SIGNOFF PASS with 32 checks, release 2.1's DEF (sha256 `5fcbbcff...`) and every figure of run 21 (run 49). Releases, further figures and the history are in `doc/releases.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -125,11 +125,10 @@ the equivalence of the patched synthesized netlist and of the changed layout's n
 with the RTL, and the compliance report of the change. The lockstep and the base layout
 need the history of a full clone. CI ends with a count of passed and failed steps.
 
-A clean clone of commit `20f2b12` ran `.ci/run` with an empty `HOME` in 1,517 s (25
-minutes): 26 passed, 0 failed. A clean clone of `825330e`, with the frame maximum bench,
-passed the same 26 steps in 1,878 s while a sign-off ran beside it. The later commits
-change documents, run records, the picture, the run record file and the utilization
-script's report.
+A clean clone of the release commit `96ebfda` ran `.ci/run` with an empty `HOME` in
+1,809 s (30 minutes) while `make signoff` for `cire` ran beside it: 26 passed, 0 failed.
+Alone, CI took 1,517 s at `20f2b12`. The later commits change documents and run records
+only.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the whole sign-off and
 every project check, and builds the hand-off views. `make LEVEL=cire4 signoff` does the
