@@ -13,10 +13,6 @@ define layout
 laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-# The metal-only change routes a handful of nets between held wiring: antennas are cured
-# with metal alone, so that no diode cell is added, and the route runs without timing.
-METAL_ROUTE_OPTIONS := -bridge_antennas -no_timing
-
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its own folder, so each job
 # runs in the real build folder with its inputs one folder below.
