@@ -1,13 +1,13 @@
 # LEVELS
-# cire is the eight-lane block of release 2.1; LEVEL=cire4 builds the four-lane derivative
-# from the same RTL and flow, with its own design description, settings and build folder.
+# cire is the eight-lane block; LEVEL=cire4 builds the four-lane derivative from the same
+# RTL and flow, with its own design description, settings and build folder.
 LEVEL   := cire
 TOP     := $(LEVEL)
 THREADS := 4
 ifeq ($(LEVEL),cire)
 DESIGN  := design.json
 BUILD   := build
-LEVEL_SETTINGS :=
+LEVEL_SETTINGS := flow/settings_cire.tcl
 PIN_TABLE      := flow/pins.tsv
 else ifeq ($(LEVEL),cire4)
 DESIGN  := designs/cire4.json
@@ -117,113 +117,29 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-ifeq ($(LEVEL),cire)
-# RELEASE 2.0 BASE
-# Release 2.1 changes release 2.0 in the metal and via layers only. The base layout is
-# rebuilt from release 2.0's commit at four threads, and its routed DEF must be the one that
-# run 18 signed off: its release report recorded this sha256 for build/final/cire.def.
-BASE_COMMIT     := ef2e364
-BASE_DEF_SHA256 := e9b708d2298db3e457e4133a32052a88e095db61acf7805b5c8378c731a3196a
-BASE            := $(BUILD)/base
+# RELEASE 2.1
+# Release 2.1 is release 2.0's layout with a change in the metal and via layers, built by
+# its own commit's flow. The target rebuilds it in a clone at that commit, which needs the
+# history of a full clone, and checks its routed DEF against the one that run 21 signed off.
+# It runs outside CI.
+RELEASE_2_1_COMMIT     := 96ebfda
+RELEASE_2_1_DEF_SHA256 := 5fcbbcff817f0235628694d3c762da3156bc9412fce4a49806716bf4afbc9bd5
+RELEASE_2_1            := $(abspath $(BUILD))/release-2.1
 
-base: $(BASE)/cire.def
+release-2.1:
+	rm -rf $(RELEASE_2_1) && mkdir -p $(RELEASE_2_1)
+	git clone --quiet --no-checkout . $(RELEASE_2_1)/source
+	git -C $(RELEASE_2_1)/source checkout --quiet $(RELEASE_2_1_COMMIT)
+	$(MAKE) -C $(RELEASE_2_1)/source BUILD=$(RELEASE_2_1)/build final > $(RELEASE_2_1)/build.log 2>&1 || \
+	  { tail -20 $(RELEASE_2_1)/build.log; exit 1; }
+	sha256sum $(RELEASE_2_1)/build/final/cire.def | tee $(RELEASE_2_1)/def.sha256
+	grep -q '^$(RELEASE_2_1_DEF_SHA256) ' $(RELEASE_2_1)/def.sha256 || \
+	  { echo "release-2.1: the rebuilt DEF differs from run 21's"; exit 1; }
 
-$(BASE)/cire.def:
-	rm -rf $(BASE) && mkdir -p $(BASE)/source
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/source
-	$(MAKE) -C $(BASE)/source BUILD=$(abspath $(BASE))/build THREADS=4 layout > $(BASE)/build.log 2>&1 || \
-	  { tail -20 $(BASE)/build.log; exit 1; }
-	cp $(BASE)/build/layout/eco.def $@.new
-	echo '$(BASE_DEF_SHA256)  $@.new' | sha256sum --check --quiet || \
-	  { echo "base: the rebuilt DEF differs from release 2.0's"; exit 1; }
-	mv $@.new $@
+.PHONY: release-2.1
 
-# METAL-ONLY CHANGE
-# The change routes only the nets that it rewires, with every other net held, and splices
-# them into the base DEF. The database of the result serves the project checks and the
-# hand-off views, with the base layout's rules and scan chains, which the change keeps.
-METAL := $(BUILD)/metal
-FINAL_DB := $(METAL)/cire.odb
-
-metal: $(FINAL_DB)
-
-$(METAL)/inputs.sha256: $(BASE)/cire.def flow/metal_change.tcl flow/metal_database.tcl flow/settings.tcl \
-    scripts/splice_def.py FORCE
-	$(call stamp,$(METAL_ROUTE_OPTIONS) $(LAYOUT_TOOL))
-
-$(METAL)/cire.def: $(METAL)/inputs.sha256
-	env CIRE_BUILD=$(METAL) CIRE_BASE_DEF=$(BASE)/cire.def CIRE_ROUTE_OPTIONS="$(METAL_ROUTE_OPTIONS)" \
-	  $(call layout,flow/metal_change.tcl,$(METAL)/metal_change.log)
-	$(PYTHON) scripts/splice_def.py $(BASE)/cire.def $(METAL)/metal_change_routed.def $(METAL)/metal_change_nets.txt $@
-
-# The synthesized netlist of the change: release 2.0's, with the input cones of the
-# registers that the change adds or alters taken from the synthesis of the current RTL.
-# Sign-off's equiv compares the changed layout with it; a fresh synthesis of the whole
-# design restructures multipliers that the change never touched, which that comparison
-# cannot decide. Its equivalence with the RTL is proved as the synthesized netlist's is.
-PATCHED := $(BUILD)/synth-patch
-
-$(PATCHED)/$(TOP).v: $(BASE)/cire.def $(SYNTH)/$(TOP).v flow/metal_registers.txt scripts/patch_netlist.py
-	mkdir -p $(@D)
-	$(PYTHON) scripts/patch_netlist.py $(BASE)/build/synth/$(TOP).v $(SYNTH)/$(TOP).v $@ flow/metal_registers.txt
-
-EQUIV_PATCH := $(BUILD)/equivalence-patch
-
-patch-equivalence: $(EQUIV_PATCH)/passed
-
-$(EQUIV_PATCH)/inputs.sha256: $(PATCHED)/$(TOP).v tools/equivalence.yaml FORCE
-	$(call stamp,$(EQUIVALENCE_TOOL))
-
-$(EQUIV_PATCH)/passed: $(EQUIV_PATCH)/inputs.sha256
-	$(call equivalence_reference,$(@D),$(SYNTH_RTL),)
-	$(call equivalence_job,$(@D),$(PATCHED)/$(TOP).v,)
-	cp $< $@
-
-.PHONY: patch-equivalence
-
-$(FINAL_DB): $(METAL)/cire.def
-	rm -rf $(METAL)/rules && cp -r $(BASE)/build/layout/rules $(METAL)/rules
-	cp $(BASE)/build/layout/scan_chains.tsv $(METAL)/scan_chains.tsv
-	env CIRE_DEF=$< CIRE_DB=$@ $(call layout,flow/metal_database.tcl,$(METAL)/database.log)
-
-$(METAL)/scan_chains.tsv: $(FINAL_DB) ;
-
-# Mask layers that differ from release 2.0, from the GDS of each
-$(BASE)/cire.gds: $(BASE)/cire.def scripts/gds_merge.py
-	$(PYTHON) scripts/gds_merge.py $< $(TOP) $@ > $(BASE)/gds_merge.log 2>&1 || { tail -5 $(BASE)/gds_merge.log; exit 1; }
-
-mask-layers: $(BASE)/cire.gds $(FINAL)/$(TOP).gds scripts/mask_layers.py
-	$(PYTHON) scripts/mask_layers.py $(BASE)/cire.gds $(FINAL)/$(TOP).gds $(TOP) > $(METAL)/mask_layers.txt; \
-	  status=$$?; cat $(METAL)/mask_layers.txt; exit $$status
-
-.PHONY: mask-layers
-
-HANDOFF_DB := $(FINAL_DB)
-FINAL_DIR  := $(METAL)
-FINAL_SYNTH := $(PATCHED)/$(TOP).v
-
-$(FINAL)/$(TOP).def: $(METAL)/cire.def
-	mkdir -p $(FINAL)
-	cp $< $@
-
-# The changed layout's netlist against the RTL of release 2.1
-EQUIV_METAL := $(BUILD)/equivalence-metal
-
-metal-equivalence: $(EQUIV_METAL)/passed
-
-$(EQUIV_METAL)/inputs.sha256: $(FINAL_DB) tools/equivalence.yaml FORCE
-	$(call stamp,$(EQUIVALENCE_TOOL))
-
-$(EQUIV_METAL)/passed: $(EQUIV_METAL)/inputs.sha256 $(SYNTH)/$(TOP).v
-	$(call equivalence_reference,$(@D),$(SYNTH_RTL),scan_out)
-	$(call layout_netlist,$(FINAL_DB),$(@D)/metal.v)
-	$(call equivalence_job,$(@D),$(@D)/metal.v,)
-	cp $< $@
-
-.PHONY: metal-equivalence
-
-else
-# A derivative level is released from its own flow: the ECO stage's database is final.
+# FINAL LAYOUT
+# Each level is released from its own flow: the ECO stage's database is final.
 FINAL_DB    := $(LAYOUT)/$(FINAL_STAGE).odb
 FINAL_DIR   := $(LAYOUT)
 FINAL_SYNTH := $(SYNTH)/$(TOP).v
@@ -231,12 +147,11 @@ FINAL_SYNTH := $(SYNTH)/$(TOP).v
 $(FINAL)/$(TOP).def: $(LAYOUT)/$(FINAL_STAGE).done
 	mkdir -p $(FINAL)
 	cp $(LAYOUT)/$(FINAL_STAGE).def $@
-endif
 
 include tools/handoff.mk
 include tools/bench.mk
 
-.PHONY: all synth early equivalence layout $(LAYOUT_STAGES) base metal final signoff ci-flow ci-equivalence clean FORCE
+.PHONY: all synth early equivalence layout $(LAYOUT_STAGES) final signoff ci-flow ci-equivalence clean FORCE
 
 # HAND-OFF AND SIGN-OFF
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL_SYNTH)
@@ -303,12 +218,6 @@ check-utilization: $(FINAL_DB)
 
 check-lef: $(HANDOFF)/$(TOP).lef
 
-# Five worst paths through the cells of the metal-only change, each clock capturing
-check-metal-paths: $(FINAL_DB) $(HANDOFF)/$(TOP)_slow.spef
-	env $(FINAL_CHECK_ENV) CIRE_DB=$(FINAL_DB) CIRE_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
-	  CIRE_CHANGE=$(METAL)/metal_change.tsv timing_mode=func \
-	  $(call layout_check,scripts/metal_paths.tcl,$(METAL)/metal_paths.log)
-
 # Sign-off feeds the grid where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps; the points follow the final layout and are committed.
 POWER_SOURCES    := $(if $(filter cire,$(LEVEL)),signoff/power_sources.toml,signoff/power_sources_$(LEVEL).toml)
@@ -331,7 +240,7 @@ power-breakdown:
 PICTURE := $(if $(filter cire,$(LEVEL)),doc/layout.png,doc/layout_$(LEVEL).png)
 
 picture: $(FINAL)/$(TOP).def $(FINAL_DB)
-	env CIRE_DEF=$(FINAL)/$(TOP).def $(if $(METAL),CIRE_CHANGE=$(METAL)/metal_change.tsv) CIRE_PICTURE=$(PICTURE) $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
+	env CIRE_DEF=$(FINAL)/$(TOP).def CIRE_PICTURE=$(PICTURE) $(PYTHON) scripts/picture.py > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
 # Overflowing gcell edges of a stage that writes a congestion report (place or route)
 CONGESTION_STAGE   ?= route
@@ -341,9 +250,9 @@ congestion-picture: $(LAYOUT)/$(CONGESTION_STAGE).done
 	env CIRE_DEF=$(LAYOUT)/$(CONGESTION_STAGE).def CIRE_CONGESTION=$(LAYOUT)/$(CONGESTION_STAGE)_congestion.rpt \
 	  CIRE_PICTURE=$(CONGESTION_PICTURE) $(PYTHON) scripts/congestion_picture.py
 
-.PHONY: check-metal-paths clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture congestion-picture ci
+.PHONY: clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture congestion-picture ci
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(BASE) $(METAL) $(PATCHED) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST) $(EQUIV_METAL) $(EQUIV_PATCH)
+	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)
 
 FORCE:

@@ -59,15 +59,8 @@ step bench-irq make bench-irq
 step bench-tables make bench-tables
 step bench-lockstep make bench-lockstep
 
-# RELEASE 2.1: RELEASE 2.0'S LAYOUT AND THE METAL-ONLY CHANGE
+# FLOW AT FULL SIZE
 step synthesis make synth
-step base make base
-step metal-change make metal
-step patch-equivalence make patch-equivalence
-step metal-equivalence make metal-equivalence
-step metal-compliance make check-compliance
-
-# FLOW AT FULL SIZE FOR THE NEXT RELEASE
 step early-synthesis signoff run signoff/cire.toml --early build/synth/cire.v --out build/signoff/early-synth
 step layout make -j2 layout
 step early-placed signoff run signoff/cire.toml --early build/layout/place.def --out build/signoff/early-place

@@ -24,12 +24,11 @@ step() {
 # LEVEL=cire4 builds and signs off the four-lane level.
 level=${LEVEL:-cire}
 if [ "$level" = cire ]; then
-  step build make final equivalence patch-equivalence metal-equivalence
   out=build/signoff/cire
 else
-  step build make LEVEL="$level" final equivalence ci-equivalence
   out=build/$level/signoff/$level
 fi
+step build make LEVEL="$level" final equivalence ci-equivalence
 # SIGNOFF_FLAGS may add --record, for the run that renews runs/signoff.csv.
 step signoff signoff run "signoff/$level.toml" --out "$out" ${SIGNOFF_FLAGS:-}
 step handoff-and-scan-shift make LEVEL="$level" handoff
@@ -39,9 +38,7 @@ step compliance make LEVEL="$level" check-compliance
 step utilization make LEVEL="$level" check-utilization
 step lef-tracks make LEVEL="$level" check-lef
 step four-state make LEVEL="$level" check-fourstate
-if [ "$level" != cire ]; then
-  step power-breakdown make LEVEL="$level" power-breakdown
-fi
+step power-breakdown make LEVEL="$level" power-breakdown
 
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"

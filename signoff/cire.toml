@@ -2,7 +2,7 @@ include = ["signoff/cire.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
-synth = "build/synth-patch/cire.v"
+synth = "build/synth/cire.v"
 def = "build/final/cire.def"
 gds = "build/final/cire.gds"
 
@@ -37,7 +37,7 @@ stage = "layout"
 reason = "flops are swapped to scan flops and stitched into 16 chains after placement, and scan_out is driven low until then"
 
 # ERROR INTERRUPT BENCH
-# Release 2.1's error interrupt, driven and read at the ports. FRAME_SATURATED takes 67
+# The error interrupt, driven and read at the ports. FRAME_SATURATED takes 67
 # million cycles to reach and runs outside sign-off (make bench-irq-long).
 [[extra_bench]]
 top = "cire_irq_tb"
@@ -46,7 +46,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=register +seed=1", "+test=sources +seed=2", "+test=ratio +seed=3", "+test=core_reset +seed=4", "+test=hreset +seed=5"]
 
 # FAULTS IN THE ERROR INTERRUPT
-# Each patch breaks one part of release 2.1's RTL change, and the error interrupt bench
+# Each patch breaks one part of the error interrupt's RTL, and the error interrupt bench
 # must fail on it.
 [[fault]]
 patch = "tests/faults/error_enable_bit.patch"
@@ -120,17 +120,6 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizer, and the tester drives the pin in step with the 50 ns test clock"
-
-# METAL-ONLY CHANGE
-# Release 2.1 rewires spare cells of release 2.0's routed layout. Only the nets that it
-# rewires are routed again, on Metal1 to Metal4 and Via1 to Via3: the cell pins lie on
-# Metal1, and the layers from Via4 up, which carry the reserved Metal5 tracks, the clock
-# trunk and the power grid, are held as they are.
-[frozen]
-start = "build/base/cire.def"
-keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 2.1 is made on release 2.0's base layers, placement, pins and outline"
 
 # VIEWS
 # The layout is built from the kit's own technology and cell LEF, whose via rules the
