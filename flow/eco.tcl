@@ -233,6 +233,10 @@ global_connect
 check_placement
 check_antennas
 
+if {$spare_output_keepout} {
+  source $flow_dir/spares.tcl
+  open_spare_outputs
+}
 write_stage eco
 extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build_dir/eco.spef

@@ -12,6 +12,12 @@ set_dont_use $dont_use_cells
 set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
 set_net_routing -layers [join $clock_trunk_layers -] $trunk_names
 
+# SPARE OUTPUTS
+source $flow_dir/spares.tcl
+if {$spare_output_keepout} {
+  hold_spare_outputs
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

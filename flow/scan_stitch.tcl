@@ -130,13 +130,57 @@ proc strip_order {strip} {
 }
 
 # CHAINS
+# The clk_core chains are cut into strips west to east. With scan_chain_balance set to
+# flops, their lengths are within one flop of each other: where a synchronizer pair would
+# overrun a strip by one flop, the next single flop to the east takes its place there.
+# Otherwise each strip holds an equal share of the elements.
 set core_elements [lsort -integer -index 0 [elements [dict get $domain clk_core]]]
-set count [llength $core_elements]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+set core_flops [llength [dict get $domain clk_core]]
+set short_length [expr {$core_flops / $core_chains}]
+set long_chains [expr {$core_flops % $core_chains}]
+set position 0
+for {set chain 0} {$chain < $core_chains && $::scan_chain_balance eq "elements"} {incr chain} {
+  set first [expr {$chain * [llength $core_elements] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $core_elements] / $core_chains - 1}]
   dict set chains $chain [strip_order [lrange $core_elements $first $last]]
   dict set chain_clock $chain clk_core
+  set position [expr {$last + 1}]
+}
+for {set chain 0} {$chain < $core_chains && $::scan_chain_balance eq "flops"} {incr chain} {
+  set length [expr {$short_length + ($chain < $long_chains)}]
+  set strip {}
+  set held 0
+  while {$held < $length} {
+    if {$position >= [llength $core_elements]} {
+      error "scan stitch: chain $chain ran out of flops at $held of $length"
+    }
+    set element [lindex $core_elements $position]
+    set size [llength [lindex $element 2]]
+    if {$held + $size > $length} {
+      set single -1
+      for {set index [expr {$position + 1}]} {$index < [llength $core_elements]} {incr index} {
+        if {[llength [lindex $core_elements $index 2]] == 1} {
+          set single $index
+          break
+        }
+      }
+      if {$single < 0} {
+        error "scan stitch: no single flop left to even out chain $chain"
+      }
+      set element [lindex $core_elements $single]
+      set core_elements [lreplace $core_elements $single $single]
+      set core_elements [linsert $core_elements $position $element]
+      set size 1
+    }
+    lappend strip $element
+    incr held $size
+    incr position
+  }
+  dict set chains $chain [strip_order $strip]
+  dict set chain_clock $chain clk_core
+}
+if {$position != [llength $core_elements]} {
+  error "scan stitch: [expr {[llength $core_elements] - $position}] clk_core elements left over"
 }
 dict set chains $host_chain [strip_order [elements [dict get $domain hclk]]]
 dict set chain_clock $host_chain hclk

@@ -46,6 +46,7 @@ set layer_adjustments          {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set macro_input_delay_cell     sg13g2_dlygate4sd3_1
 set port_buffer_cell           sg13g2_buf_4
 set scan_tail_buffers          0          ;# a buffer beside each chain's last flop for the scan_out wire
+set scan_chain_balance         elements   ;# equal shares of flops and synchronizer pairs; flops: lengths within one flop
 set antenna_cell               sg13g2_antennanp
 set signal_max_slew            {}         ;# ns at the slow corner, held in the ECO stage's repair; empty: the libraries' limit
 set dont_use_cells             {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -59,6 +60,7 @@ set spare_channel_clusters     4          ;# up each channel
 set spare_side_clusters        2          ;# up the west and the east band
 set spare_high_pins            {RESET_B}  ;# every other input is tied low
 set spare_tie_fanout           8          ;# the constraints' fanout limit
+set spare_output_keepout       0          ;# Metal2 kept off spare output pins while routing
 
 # CLOCK TREE
 set clock_trunk_buffer         sg13g2_buf_16

@@ -1,12 +1,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# A derivative level overrides the settings that differ from cire's.
+# Each level overrides the settings in which it differs from the shared ones.
 set design_top [expr {[info exists ::env(CIRE_TOP)] ? $::env(CIRE_TOP) : "cire"}]
 set pin_table_file pins.tsv
-if {$design_top ne "cire"} {
-  source $flow_dir/settings_$design_top.tcl
-}
+source $flow_dir/settings_$design_top.tcl
 
 set build_dir  $::env(CIRE_BUILD)
 set rules_dir  $build_dir/rules

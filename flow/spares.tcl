@@ -237,3 +237,87 @@ proc insert_spares {} {
     puts "spares: $count $master_name"
   }
 }
+
+# SPARE OUTPUT ACCESS
+# The routers may run Metal2 over a spare's open output pin, which then has no room for
+# the via that a metal-only change needs. The longest Metal1 shape of each spare output
+# is kept clear of Metal2 while the block is routed, and opened again before the final
+# database is written.
+proc spare_output_shapes {} {
+  set block [ord::get_db_block]
+  set shapes {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[[$inst findITerm [$mterm getName]] getNet] ne "NULL"} {
+        continue
+      }
+      set best {}
+      set best_length 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "Metal1"} {
+            continue
+          }
+          set x1 [$box xMin]
+          set y1 [$box yMin]
+          set x2 [$box xMax]
+          set y2 [$box yMax]
+          set length [expr {max($x2 - $x1, $y2 - $y1)}]
+          if {$length > $best_length} {
+            set best [list $x1 $y1 $x2 $y2]
+            set best_length $length
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "spares: [$inst getName] output [$mterm getName] has no Metal1 shape"
+      }
+      lassign $best x1 y1 x2 y2
+      switch $orient {
+        R0 { set placed [list $x1 $y1 $x2 $y2] }
+        MX { set placed [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+        MY { set placed [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
+        R180 { set placed [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+        default { error "spares: [$inst getName] has orientation $orient" }
+      }
+      lassign $placed px1 py1 px2 py2
+      lappend shapes [list [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}]]
+    }
+  }
+  return $shapes
+}
+
+proc hold_spare_outputs {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer Metal2]
+  set count 0
+  foreach shape [spare_output_shapes] {
+    odb::dbObstruction_create $block $layer {*}$shape
+    incr count
+  }
+  puts "spares: Metal2 kept off $count output pins"
+}
+
+proc open_spare_outputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal2"} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  puts "spares: $count Metal2 keep-outs over output pins removed"
+}
