@@ -218,6 +218,14 @@ check-utilization: $(FINAL_DB)
 
 check-lef: $(HANDOFF)/$(TOP).lef
 
+# The abstract's outline and pins against release 2.1's, which the chip sees
+check-abstract: $(HANDOFF)/$(TOP).lef tests/abstract/release_2_1_pins.tsv scripts/check_abstract_pins.py
+	$(PYTHON) scripts/check_abstract_pins.py tests/abstract/release_2_1_pins.tsv $(HANDOFF)/$(TOP).lef
+
+# Each cluster's spare cells, and those whose pins a metal-only change could not reach
+check-spares: $(FINAL)/$(TOP).def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py $(FINAL)/$(TOP).def
+
 # Sign-off feeds the grid where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps; the points follow the final layout and are committed.
 POWER_SOURCES    := $(if $(filter cire,$(LEVEL)),signoff/power_sources.toml,signoff/power_sources_$(LEVEL).toml)
@@ -250,7 +258,7 @@ congestion-picture: $(LAYOUT)/$(CONGESTION_STAGE).done
 	env CIRE_DEF=$(LAYOUT)/$(CONGESTION_STAGE).def CIRE_CONGESTION=$(LAYOUT)/$(CONGESTION_STAGE)_congestion.rpt \
 	  CIRE_PICTURE=$(CONGESTION_PICTURE) $(PYTHON) scripts/congestion_picture.py
 
-.PHONY: clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture congestion-picture ci
+.PHONY: check-abstract check-spares clock-stages check-scan-enable power-sources check-fourstate check-floorplan check-flow check-clock check-compliance check-utilization check-lef power-breakdown picture congestion-picture ci
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(EQUIV_RTL) $(EQUIV_LAST)

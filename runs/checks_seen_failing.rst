@@ -210,3 +210,16 @@ None of the bad inputs is kept in the repository.
    * - trunk stacks of the ECO stage (``flow/eco.tcl``, section TRUNK STACKS)
      - run 41's route, with the stacks mended and routed for two rounds only
      - ``trunk stacks still moved aside after the second route``; the stage stops
+   * - abstract pins against release 2.1 (``make check-abstract``)
+     - a copy of release 2.1's abstract with the Metal4 shape of ``ahb_haddr[0]`` moved
+       0.48 um east
+     - ``ahb_haddr[0]: rect moved from Metal4 (2150.300 2154.720 2150.500 2155.440) north
+       to Metal4 (2150.780 2154.720 2150.980 2155.440) north``, ``FAIL`` and exit 1; the
+       unchanged copy passes with 292 of 292 pins compared
+   * - spare cells (``make check-spares``)
+     - the routed DEF of the flow at commit ``96ebfda``, whose spare outputs had no Metal2
+       keep-out; and a copy of a placed DEF with one Metal2 wire of another net added on the
+       track through ``spare_east_0_3``'s output
+     - 83 covered spares, each named with its pin and the covering nets, and on release 2.1's
+       DEF the two flops ``spare_north_deconvolution_12`` and ``_28`` that its change had to
+       pass over; the copy gives ``Covered spares: 1``; ``FAIL`` and exit 1 each time

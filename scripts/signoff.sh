@@ -38,6 +38,10 @@ step compliance make LEVEL="$level" check-compliance
 step utilization make LEVEL="$level" check-utilization
 step lef-tracks make LEVEL="$level" check-lef
 step four-state make LEVEL="$level" check-fourstate
+if [ "$level" = cire ]; then
+  step abstract-pins make check-abstract
+  step spares make check-spares
+fi
 step power-breakdown make LEVEL="$level" power-breakdown
 
 if [ -n "$failed_steps" ]; then
