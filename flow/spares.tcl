@@ -240,9 +240,10 @@ proc insert_spares {} {
 
 # SPARE OUTPUT ACCESS
 # The routers may run Metal2 over a spare's open output pin, which then has no room for
-# the via that a metal-only change needs. The longest Metal1 shape of each spare output
+# the via that a metal-only change needs. The widest Metal1 shape of each open spare output
 # is kept clear of Metal2 while the block is routed, and opened again before the final
-# database is written.
+# database is written. Keeping every shape clear left Metal2 minimum-area faults beside
+# the clusters that detailed routing could not mend.
 proc spare_output_shapes {} {
   set block [ord::get_db_block]
   set shapes {}
@@ -262,37 +263,41 @@ proc spare_output_shapes {} {
       if {[[$inst findITerm [$mterm getName]] getNet] ne "NULL"} {
         continue
       }
+      # The widest shape takes the via, the narrow strips of some outputs being too thin
+      # for its Metal1.
       set best {}
+      set best_width 0
       set best_length 0
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           if {[[$box getTechLayer] getName] ne "Metal1"} {
             continue
           }
-          set x1 [$box xMin]
-          set y1 [$box yMin]
-          set x2 [$box xMax]
-          set y2 [$box yMax]
-          set length [expr {max($x2 - $x1, $y2 - $y1)}]
-          if {$length > $best_length} {
-            set best [list $x1 $y1 $x2 $y2]
-            set best_length $length
+          set box_width [expr {min([$box dx], [$box dy])}]
+          set box_length [expr {max([$box dx], [$box dy])}]
+          if {$box_width > $best_width || ($box_width == $best_width && $box_length > $best_length)} {
+            set best [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set best_width $box_width
+            set best_length $box_length
           }
         }
       }
-      if {$best eq ""} {
+      set found [llength $best]
+      if {$found} {
+        lassign $best x1 y1 x2 y2
+        switch $orient {
+          R0 { set placed [list $x1 $y1 $x2 $y2] }
+          MX { set placed [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
+          MY { set placed [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
+          R180 { set placed [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
+          default { error "spares: [$inst getName] has orientation $orient" }
+        }
+        lassign $placed px1 py1 px2 py2
+        lappend shapes [list [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}]]
+      }
+      if {$found == 0} {
         error "spares: [$inst getName] output [$mterm getName] has no Metal1 shape"
       }
-      lassign $best x1 y1 x2 y2
-      switch $orient {
-        R0 { set placed [list $x1 $y1 $x2 $y2] }
-        MX { set placed [list $x1 [expr {$height - $y2}] $x2 [expr {$height - $y1}]] }
-        MY { set placed [list [expr {$width - $x2}] $y1 [expr {$width - $x1}] $y2] }
-        R180 { set placed [list [expr {$width - $x2}] [expr {$height - $y2}] [expr {$width - $x1}] [expr {$height - $y1}]] }
-        default { error "spares: [$inst getName] has orientation $orient" }
-      }
-      lassign $placed px1 py1 px2 py2
-      lappend shapes [list [expr {$x + $px1}] [expr {$y + $py1}] [expr {$x + $px2}] [expr {$y + $py2}]]
     }
   }
   return $shapes
@@ -306,7 +311,7 @@ proc hold_spare_outputs {} {
     odb::dbObstruction_create $block $layer {*}$shape
     incr count
   }
-  puts "spares: Metal2 kept off $count output pins"
+  puts "spares: Metal2 kept off $count open output pins"
 }
 
 proc open_spare_outputs {} {
@@ -319,5 +324,5 @@ proc open_spare_outputs {} {
       incr count
     }
   }
-  puts "spares: $count Metal2 keep-outs over output pins removed"
+  puts "spares: $count Metal2 keep-outs over open output pins removed"
 }
