@@ -55,12 +55,13 @@ Clocks
 ------
 
 * ``clk_core`` (125 MHz) enters at the southwest corner, at the west end of the south
-  edge. At the slow corner the Liberty model gives its clock tree path as 2.28 ns early
-  and 2.62 ns late at a sharp input edge, and the block's own clock report gives an
-  insertion of 2.826 ns with the constraints' derates (limit 3.0 ns, run 17).
-* ``hclk`` (50 MHz) enters on the north edge beside the AHB-Lite pins. Its tree path is
-  0.40 ns early and 0.54 ns late at the slow corner (0.42 ns late in release 2.0; the
-  leaf that reaches release 2.1's synchronizer is the late one).
+  edge. At the slow corner release 2.1's Liberty model gives its clock tree path as
+  2.28 ns early and 2.62 ns late at a sharp input edge, and the block's own clock report
+  gives an insertion of 2.826 ns with the constraints' derates (limit 3.0 ns, run 17).
+* ``hclk`` (50 MHz) enters on the north edge beside the AHB-Lite pins. In release 2.1
+  its tree path is 0.40 ns early and 0.54 ns late at the slow corner (0.42 ns late in
+  release 2.0). The late one is the leaf that reaches the synchronizer of release 2.1's
+  metal change.
 * The two clocks are asynchronous. Only synchronized toggles and qualified buses cross
   inside the block, so the chip declares the clocks asynchronous to each other.
 * In scan both clock pins carry the test clock at 50 ns (20 MHz), in ``shift`` and
@@ -101,23 +102,33 @@ tests them.
   up to 1.73 ns at the slow corner (run 08), and this was not measured again on release
   2.0's. The block's constraints leave those paths unchecked on that condition.
 * ``scan_en`` changes with the same port delays as the other test inputs (20% of the
-  test period against each clock). Inside the block it settles about 20 ns after the
-  pin, and ``make check-scan-enable`` times its change with 18.1 ns of setup and
-  0.20 ns of hold to spare (run 21).
+  test period against each clock). It reaches the flops through a chain of small
+  buffers. Release 3.0 keeps that chain rather than building a tree, because on release
+  2.1's layout the change settled about 20 ns after the pin and met the 50 ns test
+  period with 18.1 ns of setup and 0.20 ns of hold to spare (``make check-scan-enable``,
+  run 21).
 * The SRAM clocks are not gated in scan and their enables are not blocked, so the SRAM
   contents are undefined after a scan test. The host reloads the kernel and resets the
   core before functional use, which also clears both frames.
 
-* The five flops of the error interrupt of release 2.1 (``u_regs.error_flag``,
-  ``u_ahb.u_error_sync`` with two stages, ``u_ahb.irq_wdata[2]``, ``u_ahb.error_enable``)
-  are spare flops outside the chains. They clock in ``shift`` and ``capture`` and take
-  their functional inputs, so after a shift their state is unknown. The captures of
-  ``u_ahb.irq``, ``u_ahb.ahb_hrdata[2]`` and ``u_ahb.ahb_hrdata[3]`` must be masked,
-  unless both resets were applied after the last shift. The Specification (Clocks,
-  modes and resets) counts the faults that no scan test reaches.
+Every flop of the block but the 88 spare flops is in a scan chain (see Spare cells). This
+includes the five flops of the error interrupt (``u_regs.error_flag`` on ``clk_core``, and
+``u_ahb.u_error_sync`` with two stages, ``u_ahb.irq_wdata[2]`` and ``u_ahb.error_enable``
+on ``hclk``), which release 2.1 had made from spare flops outside the chains. Chain ``i``
+runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain inverts its data.
 
-The sixteen chains hold 21,121 scan flops. Chains 0 to 14 shift on ``clk_core`` and chain
-15, which holds every ``hclk`` flop of release 2.0, on ``hclk``. No chain inverts its data.
+* Chains 0 to 14 shift on ``clk_core``. They are stitched by location, in strips from
+  west to east, and their lengths are within one flop of each other (1,400 or 1,401
+  flops). The two stages of a synchronizer stay next to each other in a chain, and where
+  a pair would overrun a strip, the next single flop to the east takes its place.
+* Chain 15 holds the 118 ``hclk`` flops alone and shifts on ``hclk``. A chain that mixed
+  the two clocks would need a lockup latch, and its shift would have to be timed across
+  both clocks as one, so no chain crosses a clock.
+
+The chain order file gives each chain's length and the place of every flop (Hand-off
+views), and scan patterns must be made from it and the netlist of release 3.0. Release
+2.1 kept release 2.0's chains, which held 21,121 scan flops with every ``hclk`` flop of
+release 2.0 in chain 15:
 
 =====  ========  ======  ================  =================
 chain  clock     length  scan in           scan out
@@ -145,10 +156,11 @@ No ATPG was run on the block, so its fault coverage is not known.
 Spare cells
 -----------
 
-The block carries 704 spare cells for metal-only changes, in 22 clusters of 32. Each
-cluster holds eight ``sg13g2_inv_2``, eight ``sg13g2_nand2_1``, eight ``sg13g2_nor2_1``,
-four ``sg13g2_mux2_1`` and four ``sg13g2_sdfrbpq_1`` in four rows, one site apart, with
-eleven tie cells, and covers about 46 x 15 um. Four clusters stand up each of the three
+The block carries 704 spare cells for metal-only changes, about 0.5% of the placed cells,
+in 22 clusters of 32 (``flow/settings.tcl``, ``flow/spares.tcl``). Each cluster holds
+eight ``sg13g2_inv_2``, eight ``sg13g2_nand2_1``, eight ``sg13g2_nor2_1``, four
+``sg13g2_mux2_1`` and four ``sg13g2_sdfrbpq_1`` in four rows, one site apart, with eleven
+tie cells, and covers about 46 x 15 um. Four clusters stand up each of the three
 channels, one lies in the south band below each channel and one in the north band above
 it, and two stand in each of the west and east bands. Half of the free core area lies
 within about 250 um of a cluster and all of it within 680 um (Manhattan distance).
@@ -162,6 +174,20 @@ channel and number (``rasterizer0_0`` to ``deconvolution_3``) or after its band
 (``south_rasterizer1``, ``west_0``). The cells are fixed and marked dont_touch, and
 ``make check-utilization`` counts them apart from the function.
 
+While the block is routed, Metal2 is kept off the longest Metal1 shape of every spare
+output pin, so that a later metal-only change can put a via on every spare output. The
+keep-out is a Metal2 obstruction that the route stage creates and that is removed before
+the ECO stage writes the final database (``spare_output_keepout`` in
+``flow/settings_cire.tcl``).
+
+``make check-spares`` (``scripts/check_spares.py``) reads the routed DEF with the kit's
+LEFs. A signal pin of a spare counts as reachable when a Via1 inside its Metal1 has a
+Metal2 pad on a track, at the technology LEF's spacing from every other net's Metal2. A
+spare with any pin that cannot be reached is covered. The check lists each cluster's
+cells, tie cells, usable and covered spares, names the shapes that cover a pin, and
+fails unless it reports 0 covered. It also checks that every tied pin meets its tie
+net's Metal1.
+
 A metal-only change takes the nearest spare of the kind that it needs. It disconnects
 each input that the change needs from the tie net and connects it to the new signal, and
 moves the loads from their old driver to the spare's output. The tie cell stays and keeps
@@ -171,17 +197,21 @@ of that domain's reset tree. Its ``SCE`` and ``SCD`` stay tied low, so the flop 
 of the chains and the chain order holds. No cell is added, moved or resized, so the
 timing repair of the ECO stage is left out of such a change.
 
-Release 2.1 is such a change (``make metal``, ``flow/metal_change.tcl``). It works on
-the routed DEF of release 2.0, in which every net that the change leaves alone is made
-special wiring with its own shapes, so that the router treats it as fixed metal. Only the
-changed nets are routed, on Metal1 to Metal4, and their wiring is spliced into release
-2.0's DEF (``scripts/splice_def.py``). Sign-off's frozen check confirms that the
-placement, the base layers, the pins and the outline are release 2.0's. Two spare flops
-of the north_deconvolution cluster cannot be used while the release 2.0 wiring is held,
-because a Metal2 wire of another net runs over their output pins; the change script
-passes them over.
+Release 2.1 is the worked example of such a change. It is made by the flow of commit
+``96ebfda``, which ``make release-2.1`` runs outside CI. The target clones the repository
+at that commit and runs that commit's ``make final``, which builds release 2.0's layout
+from release 2.0's commit and then makes the change. It then checks the routed DEF
+against run 21's (sha256 ``5fcbbcff...``). The change works on the routed DEF of release
+2.0, in which every net that the change leaves alone is made special wiring with its own
+shapes, so that the router treats it as fixed metal. Only the changed nets are routed, on
+Metal1 to Metal4, and their wiring is spliced into release 2.0's DEF. Sign-off's frozen
+check confirmed that the placement, the base layers, the pins and the outline were
+release 2.0's. Two spare flops of the north_deconvolution cluster could not be used while
+the release 2.0 wiring was held, because a Metal2 wire of another net ran over their
+output pins, so the change passed them over. The output keep-out above is there so that
+no spare of release 3.0 is covered in this way.
 
-Release 2.1 uses 23 spares, and 681 are left:
+Release 2.1 used 23 spares and left 681:
 
 ====================  ======  =======  ======  ======  =====
 cluster               inv_2   nand2_1  nor2_1  mux2_1  flops
@@ -249,14 +279,15 @@ Changes from release 2.0
 ------------------------
 
 Release 2.1 adds the error interrupt (Interface, section IRQ bits) as a change in the
-metal and via layers of release 2.0. Twenty-three spare cells are wired in and 60 nets
-are routed again, on Metal1 to Metal4 and Via1 to Via3 (see Spare cells). Every cell and
-its place, the pins, the outline, the power grid and every layer from Via4 up are those
-of release 2.0. A chip that integrated release 2.0 changes the following.
+metal and via layers of release 2.0, made by the flow of commit ``96ebfda``
+(``make release-2.1``, see Spare cells). Twenty-three spare cells are wired in and 60
+nets are routed again, on Metal1 to Metal4 and Via1 to Via3. Every cell and its place,
+the pins, the outline, the power grid and every layer from Via4 up are those of release
+2.0. A chip that integrated release 2.0 changes the following.
 
 * GDS: take the new one. The masks that differ are Metal1, Via1, Metal2, Via2, Metal3,
-  Via3 and Metal4 (``make mask-layers``). The base layers and the layers from Via4 up are
-  equal, so a chip whose masks of release 2.0 are made needs only those seven anew.
+  Via3 and Metal4. The base layers and the layers from Via4 up are equal, so a chip
+  whose masks of release 2.0 are made needs only those seven anew.
 * Netlist: take the new one. The instances and their names are release 2.0's, and 23
   spare instances now carry logic; the five new registers go by their output nets
   (``u_regs.error_flag``, ``u_ahb.u_error_sync.meta``, ``u_ahb.u_error_sync.q``,
@@ -268,14 +299,15 @@ of release 2.0. A chip that integrated release 2.0 changes the following.
   3.313 ns against 2.145 ns at the slow corner), because the IRQ read decode now passes
   through the new cells 200 um to the east, and that of ``hresetn`` by 0.84 ns, because
   its branch now reaches two flops in the deconvolution channel. Every such input still
-  meets the 9 ns budget of Ports by edge with more than 6.5 ns to spare at the block's registers
-  (``make check-metal-paths``). The reference arrivals of the SDC files moved by at most
+  meets the 9 ns budget of Ports by edge with more than 6.5 ns to spare at the block's
+  registers (run 21). The reference arrivals of the SDC files moved by at most
   7 ps, so the other ports' figures moved by a few ps. The late ``hclk`` tree path in the
   models grows from 0.42 to 0.54 ns (see Clocks).
 * Unchanged: the LEF abstract, the pins and their order, the outline, the supply pins and
   the feed points, and the scan chain order file. The five new flops are outside the
-  chains, so the chains, their lengths and their order are release 2.0's; a tester must
-  mask the captures of ``irq`` and ``ahb_hrdata[3:2]`` (see Test).
+  chains, so the chains, their lengths and their order are release 2.0's. Their state
+  after a shift is unknown, so a tester of release 2.1 masks the captures of ``irq`` and
+  ``ahb_hrdata[3:2]`` unless both resets were applied after the last shift.
 * A timer reports the clock pins of 83 spare flops as unclocked, against 88 (see
   Constraints).
 
@@ -408,6 +440,15 @@ diffusion area, and the metal and cut area per layer, that their nets reach insi
 block. The abstract names the kit's core site, so the kit's cell LEF is read before it. It
 offers the MX flip only when the height is a whole number of reserved pitches.
 
+Release 3.0 keeps release 2.1's outline and pins, so that a chip built around release 2.1
+takes the new abstract in the same place. ``make check-abstract``
+(``scripts/check_abstract_pins.py``) holds the abstract to a table of release 2.1's
+outline and pins, which ``scripts/lef_pin_table.py`` generated from release 2.1's abstract
+(``tests/abstract/release_2_1_pins.tsv``). The outline must be the same, and so must every
+signal and clock pin's name, direction, use, layer, rectangles and edge. The supply pins
+are compared by name and layer only, because the power grid is laid out again. Any
+difference, or a pin missing on either side, fails the check.
+
 Timing model
 ------------
 
@@ -524,10 +565,10 @@ example, the event link's 3.2 ns budget gives ``evt_data`` an input delay of 5.8
 The arrival differs by about 1.4 ns between the slow and fast corners, so each file must
 be used at its own corner only. ``make handoff-sdc`` reads each file into the timer with
 the hand-off netlist and its corner's SPEF. Each file leaves no unconstrained endpoint and
-no pattern that matches nothing. The timer reports the clock pins of the 83 unused spare flops
-(``spare_*/CLK``) as unclocked, because they are tied low, and the check finds no other
-unclocked pin. Every input reads the same setup and hold slack as under the block's own
-constraints. Outputs read up to 0.168 ns less at the slow corner, 0.186 ns less at the
+no pattern that matches nothing. The timer reports the clock pins of the unused spare
+flops (``spare_*/CLK``, 83 on the layout of run 21) as unclocked, because they are tied
+low, and the check finds no other unclocked pin. Every input reads the same setup and
+hold slack as under the block's own constraints. Outputs read up to 0.168 ns less at the slow corner, 0.186 ns less at the
 typical and 0.150 ns less at the fast one, because a plain number gets no credit for the
 part of the block's clock tree that the reference register shares with the output
 register. That credit does not exist for a register outside the block, so the plain
@@ -767,10 +808,9 @@ chains                              clock     flops in each
 15                                  hclk      118
 ==================================  ========  ==============
 
-The five flops that release 2.1 of ``cire`` took from spare cells are ordinary scan flops
-in ``cire4``, since it is synthesized from the RTL. They shift and capture like every
-other flop, so the masks on ``irq`` and ``ahb_hrdata[3:2]`` that ``cire`` needs are not
-needed here.
+The ``clk_core`` chains of ``cire4`` are cut into equal shares of flops and synchronizer
+pairs, without the one-flop balance of ``cire``. The five flops of the error interrupt
+are ordinary scan flops, as in ``cire``, and shift and capture like every other flop:
 
 ============================================  ========  =====  ========
 register                                      clock     chain  position
@@ -792,7 +832,7 @@ Spare cells and power
 naming and rules of ``cire`` (Spare cells): two clusters up each channel
 (``rasterizer0_0`` to ``deconvolution_1``), one up the west and one up the east band, and
 one under and one over each channel. None is used, so all 56 spare flops are without a
-clock.
+clock. The ``cire4`` layout was routed without the spare output keep-out of ``cire``.
 
 The block takes 108.1 mW on the testbench's workload at the typical corner, against
 141.6 mW for release 2.1 (run 46, sign-off's power groups):

@@ -2,15 +2,14 @@ Releases and open items
 =======================
 
 ``cire`` is released as a flat hard block of eight lanes, and ``cire4``, the same RTL at
-four lanes, as a hard block of its own. A fresh clone holds no tags, so we name each
-release by its commit first and its tag second. Each release builds from its own commit
+four lanes, as a hard block of its own. We name each release by its commit, since the
+repository carries no tags. Each release builds from its own commit
 with ``make signoff`` (``make LEVEL=cire4 signoff`` for ``cire4``).
 
 Release 1.0 of ``cire4``
 ------------------------
 
-Release 1.0 of ``cire4`` is the four-lane block of commit ``96ebfda`` (tag
-``cire4-v1.0``), the first release of the level. It is built from the RTL by the flow, and
+Release 1.0 of ``cire4`` is the four-lane block of commit ``96ebfda``, the first release of the level. It is built from the RTL by the flow, and
 the Integration notes, section Four-lane level ``cire4``, describe its views. Commit
 ``394e546`` builds the same block, and ``96ebfda`` adds only run records and the record
 of sign-off figures.
@@ -104,8 +103,7 @@ Releases of ``cire``
 Release 2.1
 ~~~~~~~~~~~
 
-Release 2.1 is the block of commit ``739d195`` (tag ``v2.1`` on the commit that records
-it). Commit ``7a35cb8`` builds the same block, and the commits between them add the record
+Release 2.1 is the block of commit ``739d195``, the commit that records it. Commit ``7a35cb8`` builds the same block, and the commits between them add the record
 of sign-off figures, run records, the picture and documents. Release 2.1 adds an error
 interrupt (IRQ bits 2 and 3) to release 2.0 by a change in the metal and via layers only,
 with 23 of the spare cells.
@@ -180,8 +178,7 @@ Release 2.0 stays buildable from its commit. ``make base`` builds its layout her
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 is the block of commit ``ef2e364`` (tag ``v2.0`` on the commit that records
-it). It rests on run 17, the sign-off of record of the same layout with ``--record``, and
+Release 2.0 is the block of commit ``ef2e364``, the commit that records it. It rests on run 17, the sign-off of record of the same layout with ``--record``, and
 on run 18. Run 18, in a clean checkout of ``ef2e364``, ran ``make signoff``, which builds
 the block and the hand-off views and runs the whole sign-off and every project check, and
 then ``signoff run signoff/cire.toml --release``, which gave SIGNOFF PASS with 30 checks.
@@ -196,8 +193,7 @@ new block's figures.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 is the block of commit ``d81dbe8`` (tag ``v1.1`` on the commit that records
-it), with the same layout as release 1.0. The DEF is identical, and the GDS differs only in
+Release 1.1 is the block of commit ``d81dbe8``, the commit that records it, with the same layout as release 1.0. The DEF is identical, and the GDS differs only in
 the dates of its library and structure headers. It rests on run 13, the whole sign-off with
 the kit's extra DRC rules (SIGNOFF PASS, no marker in 862 rules), and on run 14,
 ``signoff run signoff/cire.toml --release`` in a clean checkout of ``d81dbe8`` (SIGNOFF
@@ -252,8 +248,9 @@ rebuilt for release 2.0, and the lockstep of release 2.0 takes its RTL from comm
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is the block of commit ``12249eb`` (tag ``v1.0``). It is recorded in commit
-``5fedb91`` and tagged ``v1.0`` on ``1f3ee9a``, one change to the Integration notes later.
+Release 1.0 is the block of commit ``12249eb``. It is recorded in commit
+``5fedb91``, and ``1f3ee9a``, one change to the Integration notes later, is the release
+commit.
 It rests on run 11, one ``make signoff`` from a clean checkout in which SIGNOFF PASS was
 given and every project check passed, and on run 12, ``signoff run signoff/cire.toml
 --release`` on the same build (SIGNOFF PASS, 30 checks). The front-end deck of its extra

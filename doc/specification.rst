@@ -6,8 +6,13 @@ row of rasterizer lanes backprojects each cone into an accumulated frame. When t
 closes the frame, a Richardson-Lucy loop deconvolves it with a point-spread kernel while
 counting goes on in the other frame, and the result leaves on the image link. The block
 runs at 125 MHz on IHP SG13G2, flat, with 13 single-port SRAMs. The same RTL is built as
-two levels: ``cire`` with eight lanes (release 2.1), and ``cire4`` with four lanes on
+two levels: ``cire`` with eight lanes (release 3.0), and ``cire4`` with four lanes on
 its own outline for a lower-cost camera (section Four-lane level ``cire4``).
+
+Release 3.0 of ``cire`` is laid out again from this RTL in every layer, on the outline
+and pins of release 2.1. It replaces release 2.1, which changed release 2.0's layout in
+the metal and via layers only. The final layout is the database of the flow's ECO stage,
+and sign-off's equivalence compares it with a fresh synthesis of the RTL.
 
 What is seen at the ports and registers is given in the Interface part of this
 specification, and every number the engine computes in the Arithmetic part. This part
@@ -136,9 +141,9 @@ the post unit serializes four pixels a capture, and the closed-frame read for th
 lasts four cycles.
 
 The four-lane logic sits in ``LANES == 4`` generate branches, so that LANES = 8
-elaborates exactly the registers and logic of release 2.1 with their names. The proofs
-that pair release 2.1's layout and its metal change with the RTL register by register
-depend on that (Design review, row D3).
+elaborates exactly the registers and logic of release 2.1 with their names. Release 2.1's
+proofs, which paired its layout and its metal change with the RTL register by register,
+depended on that (Design review, row D3). Release 3.0 is laid out from the RTL itself.
 
 Memories
 --------
@@ -250,29 +255,24 @@ mode         ``scan_mode``, ``scan_en``  clock periods
 ``capture``  1, 0                        both 50 ns
 ===========  ==========================  ==============================
 
-Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Scan is full, in
-sixteen chains, but for the five flops that release 2.1 added with spare cells, given
-below.
-Chain 15 holds every ``hclk`` flop and chains 0 to 14 the ``clk_core`` flops, so no
-chain crosses a domain. Clock gates sit on every lane, every bank
-interface, every table word, the divider and the post unit's pipelines, and ``scan_en``
-on their test enable opens them during shift.
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Scan is full, and
+every flop of the RTL is in one of sixteen chains. This includes the five flops of the
+error interrupt (``u_regs.error_flag`` on ``clk_core``, and ``u_ahb.u_error_sync`` with
+two stages, ``u_ahb.irq_wdata[2]`` and ``u_ahb.error_enable`` on ``hclk``), which release
+2.1 had made from spare flops outside the chains. Clock gates sit on every lane, every
+bank interface, every table word, the divider and the post unit's pipelines, and
+``scan_en`` on their test enable opens them during shift.
 
-Release 2.1 added five flops in the metal layers, from spare scan flops whose scan
-inputs stay tied low, so they lie outside the chains: ``u_regs.error_flag`` on
-``clk_core`` and ``u_ahb.u_error_sync`` (two stages), ``u_ahb.irq_wdata[2]`` and
-``u_ahb.error_enable`` on ``hclk``. In ``shift`` and ``capture`` they clock on their trees
-and take their functional inputs, and the chains do not pass through them. Their state
-after a shift depends on the shift history, so in ``capture`` they are unknown inputs to
-``u_ahb.irq`` and ``u_ahb.ahb_hrdata[3:2]``, whose captured values the tester must mask
-unless both resets were applied after the last shift. The 23 spare cells of the change
-have 81 signal pins, so 162 stuck-at faults. None of them can be reached by a scan test
-of the chains, since every one of the cells either feeds only the five flops or meets
-their outputs in the gate that it drives. A sequential pattern that sets the flops
-through the bus could reach some of them; no ATPG was run to count those.
-
-``cire4`` is synthesized from the RTL, so in it these five flops are ordinary scan flops
-in the chains, like every other flop of their clock, and no capture needs a mask for them.
+* Chains 0 to 14 hold the ``clk_core`` flops. They are stitched by location, in strips
+  from west to east, and their lengths are within one flop of each other (1,400 or 1,401
+  flops, the layout setting ``scan_chain_balance`` at ``flops``).
+* The two stages of a synchronizer stay next to each other in a chain. Where a pair would
+  overrun a strip by one flop, the next single flop to the east takes its place, which
+  evens out the strip.
+* Chain 15 holds the 118 ``hclk`` flops alone. A chain that mixed the two clocks would
+  need a lockup latch where it changes clock, and its shift would have to be timed across
+  both clocks as one, so no chain crosses a clock. The constraints' hold exceptions
+  between the clocks rely on that.
 
 Clock gates
 ~~~~~~~~~~~
@@ -366,8 +366,8 @@ valid flags and the bank requests are themselves scan flops, so a pattern can op
 close any gate in capture. The remaining 3,798 ``clk_core`` registers (control, event
 input, accumulation, SRAM read data and image output) and the 114 ``hclk`` registers run
 on the free clocks, and 17,209 registers sit behind the 448 gates (counts from the
-synthesized netlist of release 2.0). The five flops of release 2.1 run on the free
-clocks too, one on ``clk_core`` and four on ``hclk``.
+synthesized netlist of release 2.0). The five flops of the error interrupt run on the
+free clocks too, one on ``clk_core`` and four on ``hclk``.
 
 Each access crosses the bridge as a held request with a toggle, and the core answers
 with a toggle and read data. The completion of a result crosses to the IRQ register as a
@@ -619,11 +619,11 @@ hclk       +26.794         +2.826         ``u_ahb.ahb_hrdata[20]``,
 **hclk.** ``hclk`` has its own tree from the tree builder beside its north-edge pin: a
 ``sg13g2_buf_8`` root, four ``sg13g2_buf_16`` and 19 leaf ``sg13g2_buf_8`` reach the 114
 ``hclk`` flops through three buffers each, at 0.481 to 0.490 ns. The inner nets are on
-Metal4 and Metal5 with via stacks at their pins. Release 2.1 hangs its four ``hclk``
-flops on three of the leaves, each of which then has eight loads. One of them,
-``clknet_leaf_14_hclk``, now runs 757 um of wire to the synchronizer in the deconvolution
-channel; sign-off's clocks check holds the slew at its pins. In ``func`` the clocks are asynchronous,
-and paths between them are bounded without clock latency. In the test modes both pins
+Metal4 and Metal5 with via stacks at their pins. Release 2.1 hung its four new ``hclk``
+flops on three of the leaves, and one of them, ``clknet_leaf_14_hclk``, ran 757 um of wire
+to the synchronizer in the deconvolution channel. In release 3.0 the tree builder reaches
+all 118 ``hclk`` flops, those of the error interrupt included. In ``func`` the clocks are
+asynchronous, and paths between them are bounded without clock latency. In the test modes both pins
 carry the test clock and ``hclk`` reaches its flops about 2 ns before ``clk_core`` reaches
 its own, so a capture pulses one clock per pattern (Integration notes, section Test), and
 the cross-clock hold exceptions rest on that rule (Design review, row CT1).
@@ -676,6 +676,17 @@ east   image output
 north  AHB-Lite slave, bridge, registers, row table
 south  clock trunk, accumulation control, scan ports
 =====  ==============================================
+
+Both ends of every channel are held to 60% placement density over 40 um, so that the
+band traffic can turn into the channel.
+
+The 704 spare cells, about 0.5% of the placed cells, stand in 22 clusters in the channels
+and bands (Integration notes, section Spare cells). While the block is routed, Metal2 is
+kept off the longest Metal1 shape of every spare output pin, so that a later metal-only
+change can put a via on each spare output. Release 2.1 had found two spare outputs under
+other nets' Metal2. The keep-out is an obstruction that the route stage creates and that
+is removed before the ECO stage writes the final database (layout setting
+``spare_output_keepout``).
 
 Pins follow the interfaces. The event link is on the west edge, the image link on the
 east edge, AHB-Lite with ``hclk``, ``hresetn`` and ``irq`` on the north edge, and the scan
@@ -756,12 +767,10 @@ carry 6,144 table bits of their own. In release 1.1 every table bit also had a h
 multiplexer. In release 2.0 each table word has its own clock gate, and synthesis comes
 out 18,752 cells smaller, most of them the hold multiplexers. The flop count is above the requirements'
 12,000. Release 2.0 also places 704 spare cells and 242 tie cells for them, which are
-not in these counts (Integration notes, section Spare cells). Release 2.1 makes its
-change with 23 of those spares and keeps every count of release 2.0's layout. A fresh
-synthesis of its RTL gives 110,015 cells and 21,126 flops, the five new flops included;
-it is not laid out, and the netlist that sign-off compares with the changed layout is
-release 2.0's with the cones of the eight changed registers taken from it (40 cells in,
-3 out).
+not in these counts (Integration notes, section Spare cells). Release 2.1 made its
+change with 23 of those spares and kept every count of release 2.0's layout. A fresh
+synthesis of its RTL gives 110,015 cells and 21,126 flops, the five flops of the error
+interrupt included. Release 3.0 lays that RTL out with a new set of 704 spare cells.
 
 **Area and outline.** The kit's LEFs give 784.48 x 191.34 um for the 512x64 macro and
 236.8 x 118.78 um for the 256x16, so the macros take 1.829 mm2. The scan flop with reset
@@ -830,20 +839,20 @@ Four-lane level ``cire4``
 
 A lower-cost camera takes the block with four lanes, which the requirements accept
 because four lanes take over a third off the instances. ``cire4`` is a second level of
-this repository, built from the same RTL. ``cire`` stays as release 2.1 and can still be
-built.
+this repository, built from the same RTL. ``cire`` is built beside it as release 3.0.
 
 * The top module ``cire4`` instantiates ``cire`` with LANES = 4 and holds no logic of its
   own. Its GDS structure, LEF macro, Liberty cell and netlist carry that name, so they
   cannot be mistaken for the eight-lane block's. The testbench sets no parameter, so the
   lane count is the top's own.
-* The function is that of release 2.1, the error interrupt included, and ID[7:0] reads
+* The function is that of ``cire``, the error interrupt included, and ID[7:0] reads
   4 (Interface, section Register map).
 * Ports, prefixes (``evt_``, ``img_``, ``ahb_``, ``scan_``), clocks, modes, resets and the
   13 macros are those of ``cire``. The pins stay on the same edges and in the same order,
   and ``clk_core`` enters at the southwest corner.
-* Scan is full, in 16 chains split by clock as in ``cire``. The five flops that release
-  2.1 added in the metal layers are ordinary scan flops here.
+* Scan is full, in 16 chains split by clock as in ``cire``, with every flop of the RTL in
+  a chain. The ``clk_core`` chains are cut into strips of equal shares of flops and
+  synchronizer pairs, so their lengths may differ by more than one flop.
 * The four-lane units are given in section Units at four lanes, and the throughput in
   section Pipelines and throughput.
 
@@ -1010,7 +1019,10 @@ total, so long kernels run one iteration in the bench and more in the model.
 
 Our own scripts cover the scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, insertion delay, skew,
-utilization, the compliance counts and the floorplan and scan targets.
+utilization, the compliance counts and the floorplan and scan targets. Two more keep
+``cire`` ready for later changes. One finds a via landing on every signal pin of every
+spare cell and must report no spare covered, and the other holds the abstract's outline
+and pins to those of release 2.1.
 
 Mutants run from the first landing whose testbench passes, and coverage from RTL freeze
 on. The bars are 26 of 30 mutants over all modules, 14 of 20 in control logic, and 90% of
@@ -1018,9 +1030,9 @@ lines and branches. Survivors get better tests.
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for the levels
 ``cire`` and ``cire4``, each with its own locked limits. It runs the testbench on the RTL
-and netlists, coverage, mutants, equivalence, crossings, timing in every mode at the slow
-and fast corners with extracted parasitics and 5% OCV, the layout checks, static IR drop,
-DRC and LVS. The limits of both levels hold the product of ``event_cycles`` and ``lanes``
+and netlists, coverage, mutants, equivalence of the layout with a fresh synthesis of the
+RTL, crossings, timing in every mode at the slow and fast corners with extracted
+parasitics and 5% OCV, the layout checks, static IR drop, DRC and LVS. The limits of both levels hold the product of ``event_cycles`` and ``lanes``
 to 8,192 at most. The design is signed off when one run from a clean checkout gives
 SIGNOFF PASS at every level and our scripts pass. Until then every miss stands in
 ``tb/pending`` with its figure.

@@ -16,8 +16,7 @@ check with the power breakdown.
    10 passed, 0 failed
 
 The routed DEF has sha256 ``ced9ec3a...``; commit ``96ebfda`` holds the run's rows of
-``runs/signoff.csv`` and changes no input of the build, and it is the release commit (tag
-``cire4-v1.0``).
+``runs/signoff.csv`` and changes no input of the build, and it is the release commit.
 
 Run 47: the kit's extra DRC rules on run 46's DEF and GDS, ``signoff run
 signoff/cire4.toml --only drc`` in a clone of ``394e546`` with ``[decks] extra_rules =

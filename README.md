@@ -63,7 +63,7 @@ In a clean checkout of commit `394e546`, `SIGNOFF_FLAGS=--record make LEVEL=cire
 built the level from RTL to GDS, ran the whole sign-off of `signoff/cire4.toml` with the
 locked limits, wrote and checked the hand-off views and ran every project check (run 46).
 Every figure below is from that run unless its row says otherwise. Release 1.0 of `cire4`
-is the block of commit `96ebfda` (tag `cire4-v1.0`). The picture in
+is the block of commit `96ebfda`. The picture in
 [doc/layout_cire4.png](doc/layout_cire4.png) is the release layout of run 46 (the picture
 script of `make LEVEL=cire4 picture` on its final DEF).
 
@@ -75,7 +75,7 @@ script of `make LEVEL=cire4 picture` on its final DEF).
 | port budgets | as `cire` | constrained as given, met | 46, sign-off `sdc`, `slack` |
 | throughput | one event per 8,192/LANES cycles | 2,048 cycles at 4 lanes, product 8,192 | 46, bench `+test=workload` |
 | Richardson-Lucy pass at K = 15 | about 230,400 cycles, product with the lanes at most 937,280 | 230,669 cycles, product 922,676 | 46, bench `+test=k15` |
-| size | about 70,000 instances (estimate), planned size 140,000 | 76,293 synthesized, 99,010 placed | 46, sign-off `size` |
+| size | about 76,000 cells planned (Specification, Size), locked ceiling 140,000 | 76,293 synthesized, 99,010 placed | 46, sign-off `size` |
 | outline | 1.4:1, 61% at the start, fixed at freeze | 2,739.36 x 1,965.60 um, 72.2% routed | 46, sign-off `goals` |
 | `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.694 ns | 46, `make LEVEL=cire4 check-clock` |
 | `clk_core` spread with derates | at most 0.6 ns with 50 ps of margin | 0.528 ns, 72 ps of margin (skew 0.235 ns) | 46, `make LEVEL=cire4 check-clock` |
