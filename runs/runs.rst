@@ -484,6 +484,132 @@ figures are in the records.
      - -
      - 0
      - 6.48, 71.0%
+   * - 50 cire 3.0, cire4's clock buffers
+     - working tree on ``84fcfd7``
+     - ECO; insertion 3.124 ns, spread 0.741 ns
+     - +0.498
+     - 0
+     - +0.101
+     - 50
+     - 0
+     - -
+   * - 51 cire 3.0, release 2.1's clock buffers
+     - working tree on ``076fd15``
+     - ECO; insertion 2.824 ns, spread 0.531 ns
+     - +0.427
+     - 0
+     - +0.100
+     - 64
+     - 0
+     - -
+   * - 52 gated trees from small buffers
+     - as 51
+     - ECO; insertion 2.930 ns, spread 0.559 ns
+     - +0.434
+     - 0
+     - +0.100
+     - 66
+     - 0
+     - -
+   * - 53 leaves from buf_2 to buf_8
+     - as 51
+     - ECO; insertion 3.114 ns, spread 0.570 ns
+     - +0.505
+     - 0
+     - +0.102
+     - 58
+     - 0
+     - -
+   * - 54 leaves from buf_4 and buf_8
+     - as 51
+     - ECO; insertion 3.071 ns, spread 0.602 ns
+     - +0.452
+     - 0
+     - +0.104
+     - 47
+     - 0
+     - -
+   * - 55 60% cap at the W2/W3 gap
+     - as 51
+     - route (stopped); 830 edges
+     - -
+     - -
+     - -
+     - 830
+     - -
+     - -
+   * - 56 50% cap at the W2/W3 gap
+     - as 51
+     - route (stopped); 863 edges
+     - -
+     - -
+     - -
+     - 863
+     - -
+     - -
+   * - 57 routability-driven placement
+     - as 51
+     - ECO; spread 0.714 ns
+     - +0.468
+     - 0
+     - +0.101
+     - 73
+     - 0
+     - -
+   * - 58 placement density 0.64
+     - as 51
+     - ECO; placed -0.284 ns, spread 0.549 ns
+     - +0.473
+     - 0
+     - +0.102
+     - 49
+     - 0
+     - -
+   * - 59 spare keep-out, longest shape
+     - ``04f1269``
+     - ECO; 107 covered spares, spread 0.538 ns
+     - +0.419
+     - 0
+     - +0.101
+     - 58
+     - 0
+     - -
+   * - 60 spare keep-out, every shape
+     - working tree on ``10163ec``
+     - ECO; 0 covered, 2 Metal2 min-area faults
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+   * - 61 spare keep-out, widest shape
+     - ``f5465a3``
+     - ECO; 0 covered, flow gate passed, spread 0.553 ns
+     - +0.425
+     - 0
+     - +0.078
+     - 67
+     - 0
+     - -
+   * - 62 gate window 0.16 ns
+     - working tree on ``f5465a3``
+     - ECO; spread 0.565 ns
+     - +0.428
+     - 0
+     - +0.102
+     - 67
+     - 0
+     - -
+   * - 63 gate window 0.20 ns
+     - as 62
+     - ECO; spread 0.565 ns
+     - +0.427
+     - 0
+     - +0.103
+     - 67
+     - 0
+     - -
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
@@ -493,6 +619,6 @@ Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
 ``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``,
 ``31_cire4_clock_extraction.rst`` (runs 31 to 33), ``34_cire4_placement_and_routes.rst`` (runs 34 to 43), ``44_cire4_timing_model.rst`` (runs 44
-and 45), ``46_cire4_release.rst`` (runs 46 to 49), and
+and 45), ``46_cire4_release.rst`` (runs 46 to 49), ``50_release_3_0_layout.rst`` (runs 50 to 63), and
 ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.

@@ -3,20 +3,20 @@ cire,bench_cycles,36362
 cire,bench_event_cycles,1024
 cire,bench_lanes,8
 cire,bench_pass_cycles,115472
-cire,cell_area_um2,2.65836e+06
+cire,cell_area_um2,2.6512e+06
 cire,core_area_um2,6.32312e+06
 cire,die_area_um2,6.48184e+06
 cire,event_lane_cycles,8192
-cire,excepted_endpoints,522
+cire,excepted_endpoints,528
 cire,exceptions,12
-cire,hold_slack_ns,0.095308
+cire,hold_slack_ns,0.109213
 cire,max_delays_ns,8
 cire,period_ns,8
-cire,power_mw,141.612
-cire,setup_slack_ns,0.492235
+cire,power_mw,139.712
+cire,setup_slack_ns,0.459716
 cire,synth_cells,110138
-cire,timed_endpoints,189559
-cire,wire_length_um,8.0676e+06
+cire,timed_endpoints,189574
+cire,wire_length_um,7.8756e+06
 cire4,bench_cycles,57019
 cire4,bench_event_cycles,2048
 cire4,bench_lanes,4
