@@ -306,7 +306,7 @@ column names the testbench run (``+test=...``) or the flow check that covers the
    * - ER6
      - A long, weakly driven crossing wire from ``error_flag`` to the synchronizer can take a crosstalk bump at an ``hclk`` edge, which the synchronizer would pass on as a one-cycle ERROR. Sign-off has no noise analysis.
      - moderate
-     - ``error_flag`` stands beside the synchronizer, so the crossing wire is short. The long run is the OR's output to ``error_flag``, a timed ``clk_core`` path.
+     - ``error_flag`` stands beside the synchronizer in release 2.1, so the crossing wire is short. The long run is the OR's output to ``error_flag``, a timed ``clk_core`` path. Release 3.0's placer puts ``error_flag`` about 0.5 mm from the synchronizer, and that wire is listed open.
      - the metal change's record: crossing net length; sign-off ``slack`` and ``electrical``
    * - ER7
      - The synchronizer's two flops stand side by side; on two leaves their skew would be unknown, and no leaf near the cluster had room for both.
@@ -316,8 +316,8 @@ column names the testbench run (``+test=...``) or the flow check that covers the
    * - ER8
      - The five new flops are outside the scan chains. In ``capture`` they are unknown inputs to ``irq`` and ``ahb_hrdata[3:2]``, and the new logic cannot be tested by scan.
      - moderate
-     - Kept outside the chains, as the release asks. The Specification (Clocks, modes and resets) counts the flops and faults, and the Integration notes (Test) ask the tester to mask those captures.
-     - ``make handoff`` scan shift simulation through all 16 chains, unchanged lengths
+     - Kept outside the chains in release 2.1, whose tester masks those captures. Release 3.0 is laid out from the RTL and stitches the five flops into the chains like every other flop, so no capture is masked (Specification, Clocks, modes and resets; Integration notes, Test).
+     - ``make handoff`` scan shift simulation through all 16 chains (release 2.1: unchanged lengths; release 3.0: every flop)
    * - ER9
      - A read right behind an IRQ write, and the read decode taken from the inputs of one existing gate.
      - none
@@ -418,7 +418,7 @@ column names the testbench run (``+test=...``) or the flow check that covers the
      - The four-lane logic sits in ``LANES == 4`` generate branches, so LANES = 8
        elaborates exactly release 2.1's registers and logic with their names.
      - before the layout work of ``cire4``: the whole sign-off of ``cire`` at the new RTL,
-       which must give SIGNOFF PASS on release 2.1's layout, ``make metal-equivalence``,
+       which must give SIGNOFF PASS on release 2.1's layout, ``make metal-equivalence`` (a target of release 2.1's commit),
        and ``make bench-lockstep`` against release 2.1's RTL (every output port compared
        every cycle, on the main testbench and the error interrupt testbench)
    * - D4

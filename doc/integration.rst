@@ -275,6 +275,40 @@ two on the block edges.
   each reserved track, so the chip router keeps its spacing to the block.
 * The chip routes nothing else on Metal5 over the block, and nothing on TopMetal1.
 
+Changes from release 2.1
+------------------------
+
+Release 3.0 is the same RTL as release 2.1, laid out again from a fresh synthesis in
+every layer on release 2.1's outline and pins. The function, the register map and every
+port budget are unchanged, so firmware and the chip's constraints see no change. A chip
+that integrated release 2.1 changes the following.
+
+* GDS, netlist and SPEF: take the new ones. Every layer differs. The registers keep the
+  RTL's names, while the combinational, buffer, clock tree and spare instances are new.
+* Scan: take the new chain order file. Every flop of the RTL is in a chain, the five of
+  the error interrupt included, and no capture is masked any more. Chains 0 to 14 hold
+  1,400 or 1,401 ``clk_core`` flops each (21,008 in all, against 21,007 in release 2.1's
+  chains of up to 1,403), and chain 15 holds the 118 ``hclk`` flops (114 in release 2.1).
+  The scan shift simulation of ``make handoff`` passes through all 16 chains of the new
+  netlist (run 64). Patterns made for release 2.1 do not apply.
+* Timing models and SDC files: take the new ones. The ``clk_core`` minimum period of the
+  slow model is 7.626 ns (7.563 ns in release 2.1) and 3.240 ns at the fast corner, and
+  that of ``hclk`` 5.132 ns (4.421 ns). The AHB-Lite address-phase setup arcs are short
+  again, since the IRQ read decode no longer passes through spares (``ahb_haddr[0]``
+  2.419 ns against 2.864 ns at the slow corner). The input hold arcs grow by up to
+  0.26 ns (``img_ready`` 1.852 ns against 1.591 ns), which the chip's tree allows for as
+  before, by reaching the ``clk_core`` pin earlier (Timing model).
+* Power on the workload is 139.7 mW against 141.6 mW in release 2.1, of which the clock
+  group takes 42.8 mW against 44.2 mW (run 64).
+* Unchanged: the outline, the pin names, directions, layers, shapes and edges, held by
+  ``make check-abstract`` against release 2.1's abstract (run 64), the supply pin names
+  and layers, the register map and the reset values. The power grid is built by the same
+  script on the same outline, and sign-off's drop analysis reads the same assumed feed
+  points (``signoff/power_sources.toml``), with 0.30% on the worse rail.
+* The 704 spare cells are new instances in the same 22 clusters. Their outputs were kept
+  clear of Metal2 while routing, and ``make check-spares`` reports 704 usable and none
+  covered (run 64). The timer reports the clock pins of the 88 spare flops as unclocked.
+
 Changes from release 2.0
 ------------------------
 
@@ -476,8 +510,8 @@ the block's outline, 6,481,839 um2.
 
 The port budgets count from the block's registers, so the chip's tree must reach the
 ``clk_core`` pin earlier than its own registers by about the block's insertion. With a chip
-tree balanced to the pin instead, the event and image inputs would need about 1.6 to
-1.7 ns of hold after the edge (table below).
+tree balanced to the pin instead, the event and image inputs would need about 1.7 to
+1.9 ns of hold after the edge (table below).
 
 The model must be timed with 5% early and late cell derates, as the chip's own cells
 are. Its setup and hold arcs already hold the derates of the paths inside the block, and
@@ -492,37 +526,42 @@ input delay, the hold figure the hold slack negated. The clock to output figures
 period less the setup slack and the hold slack with no output delay. The model column is
 the corner's Liberty model alone in a top with the block's ports, and the block column
 is the hand-off netlist with the corner's SPEF. The check allows 10 ps between them. All
-figures are in ns, on the layout of run 21.
+figures are in ns, on the layout of run 64.
 
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
 port            figure                     slow model  slow block  typical model  typical block  fast model  fast block
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
-evt_data[0]     setup                          -1.085      -1.086         -0.785         -0.785      -0.597      -0.597
-evt_data[0]     hold                            1.577       1.577          1.105          1.106       0.819       0.819
-evt_data[95]    setup                          -1.200      -1.200         -0.833         -0.834      -0.620      -0.620
-evt_data[95]    hold                            1.691       1.691          1.158          1.158       0.837       0.837
-img_ready       setup                           0.490       0.490          0.214          0.214       0.068       0.068
-img_ready       hold                            1.591       1.591          1.099          1.099       0.811       0.811
-img_data[0]     clock to output, latest         3.523       3.523          2.272          2.271       1.561       1.560
-img_data[0]     clock to output, earliest       3.104       3.107          1.993          1.993       1.361       1.362
-img_data[63]    clock to output, latest         3.541       3.539          2.294          2.292       1.588       1.587
-img_data[63]    clock to output, earliest       3.131       3.131          2.020          2.020       1.388       1.388
-ahb_haddr[0]    setup                           2.864       2.864          1.656          1.655       1.020       1.020
-ahb_haddr[0]    hold                           -0.189      -0.189         -0.107         -0.107      -0.057      -0.057
-ahb_haddr[11]   setup                           3.032       3.032          1.763          1.762       1.083       1.082
-ahb_haddr[11]   hold                           -0.139      -0.139         -0.072         -0.071      -0.035      -0.034
-ahb_hrdata[0]   clock to output, latest         1.148       1.147          0.716          0.715       0.472       0.471
-ahb_hrdata[0]   clock to output, earliest       0.997       0.997          0.618          0.618       0.407       0.407
-ahb_hrdata[31]  clock to output, latest         1.061       1.060          0.664          0.663       0.440       0.440
-ahb_hrdata[31]  clock to output, earliest       0.926       0.926          0.576          0.576       0.382       0.382
-irq             clock to output, latest         1.122       1.121          0.701          0.701       0.462       0.462
-irq             clock to output, earliest       0.976       0.976          0.606          0.606       0.399       0.399
+evt_data[0]     setup                          -1.232      -1.232         -0.873         -0.873      -0.661      -0.661
+evt_data[0]     hold                            1.710       1.710          1.192          1.192       0.877       0.877
+evt_data[95]    setup                          -1.264      -1.264         -0.903         -0.903      -0.689      -0.689
+evt_data[95]    hold                            1.750       1.750          1.227          1.227       0.910       0.910
+img_ready       setup                          -0.086      -0.086         -0.145         -0.146      -0.181      -0.181
+img_ready       hold                            1.852       1.853          1.246          1.247       0.907       0.907
+img_data[0]     clock to output, latest         3.554       3.554          2.272          2.271       1.547       1.546
+img_data[0]     clock to output, earliest       3.112       3.112          1.977          1.977       1.345       1.345
+img_data[63]    clock to output, latest         3.490       3.489          2.252          2.252       1.547       1.547
+img_data[63]    clock to output, earliest       3.070       3.073          1.974          1.974       1.349       1.349
+ahb_haddr[0]    setup                           2.419       2.419          1.431          1.431       0.874       0.874
+ahb_haddr[0]    hold                           -0.410      -0.410         -0.233         -0.233      -0.134      -0.134
+ahb_haddr[11]   setup                           2.010       2.010          1.190          1.189       0.746       0.745
+ahb_haddr[11]   hold                           -0.270      -0.270         -0.145         -0.145      -0.071      -0.071
+ahb_hrdata[0]   clock to output, latest         1.258       1.257          0.778          0.777       0.510       0.509
+ahb_hrdata[0]   clock to output, earliest       1.083       1.083          0.665          0.665       0.437       0.437
+ahb_hrdata[31]  clock to output, latest         1.167       1.166          0.727          0.726       0.479       0.479
+ahb_hrdata[31]  clock to output, earliest       1.013       1.013          0.627          0.628       0.413       0.413
+irq             clock to output, latest         1.196       1.195          0.743          0.742       0.489       0.488
+irq             clock to output, earliest       1.036       1.036          0.639          0.639       0.421       0.420
 ==============  =========================  ==========  ==========  =============  =============  ==========  ==========
 
 No path from or to a port passes through an SRAM, so no figure in this table rests on
 the kit's SRAM views. The model's minimum period does, since it comes from every path
-inside the block, the SRAM read paths among them. It is 7.563 ns for ``clk_core`` at the
-slow corner and 3.242 ns at the fast one. The fast figure is an estimate, because the
+inside the block, the SRAM read paths among them. It is 7.626 ns for ``clk_core`` at the
+slow corner and 3.240 ns at the fast one (run 64). Sign-off's setup slack of +0.460 ns at
+the slow corner gives 7.540 ns. The 86 ps lie in the hand-off parasitics: the model's
+worst path, 38 cells of lane 6's sine product into ``h_sin_high[25]``, reads +0.374 ns on
+them and +0.653 ns in sign-off, while sign-off's worst path, an SRAM read of frame bank
+B0, reads +0.427 and +0.460 ns. The long logic path gains a few ps at every stage from
+the slow view's capacitance scale, so the model is the more pessimistic of the two. The fast figure is an estimate, because the
 kit's fast SRAM view is characterized at -55 C against the cells' -40 C.
 
 Constraints

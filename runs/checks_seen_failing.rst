@@ -223,3 +223,6 @@ None of the bad inputs is kept in the repository.
      - 83 covered spares, each named with its pin and the covering nets, and on release 2.1's
        DEF the two flops ``spare_north_deconvolution_12`` and ``_28`` that its change had to
        pass over; the copy gives ``Covered spares: 1``; ``FAIL`` and exit 1 each time
+   * - release 2.1's DEF (``make release-2.1``, its last command)
+     - run 67's ``def.sha256`` against the recorded hash with its last digit changed
+     - ``release-2.1: the rebuilt DEF differs from run 21's`` and exit 1
