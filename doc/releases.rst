@@ -100,6 +100,34 @@ utilization, routed                      72.8%               72.2%              
 Releases of ``cire``
 --------------------
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the block of commit ``ccc3a86``. It is release 2.1's RTL laid out again
+from a fresh synthesis in every layer, on release 2.1's outline and pins, with the locked
+limits and their outline goal unchanged. Commit ``faa5888`` adds the run's rows of
+``runs/signoff.csv`` and changes no input of the build. The release rests on these runs:
+
+* Run 64, in a clean checkout of ``ccc3a86``, ran ``make signoff`` with ``--record``. It
+  builds the block from RTL to GDS, runs the whole sign-off and every project check and
+  writes and checks the hand-off views. Sign-off gave SIGNOFF PASS with 30 checks, and 12
+  of 12 steps passed. The routed DEF has sha256 ``5d7a4ac4...``.
+* Run 65 runs the kit's extra DRC rules on run 64's layout. It had not ended when this
+  was written, so the extra rules are open for release 3.0.
+* Run 66 ran ``signoff run signoff/cire.toml --release`` in the same checkout at
+  ``faa5888`` and gave SIGNOFF PASS with 31 checks.
+* Run 67 rebuilt release 2.1 at the head (``make release-2.1``), and run 68 rebuilt
+  ``cire4``'s layout at ``ccc3a86`` with run 46's DEF.
+
+The run records are Release 3.0 layout (runs 50 to 63) and Release 3.0 (runs 64 to 68).
+Against release 2.1 the setup slack is +0.460 ns (+0.492), hold +0.109 ns at the fast
+corner (+0.095), the ``clk_core`` insertion 2.847 ns (2.826) and the spread with derates
+0.553 ns (0.589), the clock pin slew at typical 32.0 ps (141.4), and the power 139.7 mW
+(141.6), of which the clock group takes 42.8 mW (44.2). Every flop is in a scan chain,
+704 spare cells are usable with none covered, and the abstract keeps release 2.1's
+outline and all 292 pins. What a chip team changes is in the Integration notes, section
+Changes from release 2.1.
+
 Release 2.1
 ~~~~~~~~~~~
 
@@ -132,7 +160,7 @@ Run 21 also gives these figures behind the targets:
    * - figure
      - run 21
    * - AHB-Lite ports
-     - The worst input path through the change has 6.9 ns of slack (``make check-metal-paths``).
+     - The worst input path through the change has 6.9 ns of slack (``make check-metal-paths`` at release 2.1's commit).
    * - clock pin slew at typical
      - 141.4 ps at the synchronizer of release 2.1 on a long ``hclk`` leaf, against 34.3 ps in run 17.
    * - ``clk_core`` skew
@@ -172,8 +200,11 @@ order and the scan chain order file are unchanged. The AHB-Lite address-phase se
 grow by up to 1.17 ns, and the tester masks the captures of ``irq`` and
 ``ahb_hrdata[3:2]``.
 
-Release 2.0 stays buildable from its commit. ``make base`` builds its layout here, and
-``make signoff`` in a checkout of ``ef2e364`` builds and signs it off.
+Release 2.1 stays buildable from its commit. At the head, ``make release-2.1`` clones the
+repository at ``96ebfda``, runs that commit's ``make final``, which builds release 2.0's
+layout from ``ef2e364`` and makes the change, and checks the routed DEF against run 21's
+(sha256 ``5fcbbcff...``). ``make signoff`` in a checkout of ``ef2e364`` builds and signs
+off release 2.0.
 
 Release 2.0
 ~~~~~~~~~~~
@@ -385,6 +416,24 @@ Closed for both levels
 Closed for ``cire``
 ~~~~~~~~~~~~~~~~~~~
 
+* Release 3.0 from RTL to GDS in every layer at the head, with sign-off's equivalence
+  against a fresh synthesis and no frozen table (run 64). Release 2.1 stays buildable
+  from its commit (``make release-2.1``, run 67).
+* Release 3.0's outline and pins are release 2.1's, held by ``make check-abstract`` at
+  sign-off (seen to fail on one moved pin).
+* Scan: every flop is in a chain, the five of the error interrupt included, the 15
+  ``clk_core`` chains are within one flop of each other, and no capture is masked. The
+  scan shift simulation passes through all 16 chains (run 64).
+* Spare cells: 704 in 22 clusters with Metal2 kept off their open outputs while routing,
+  704 usable and none covered (``make check-spares``, run 64; 83 covered without the
+  keep-out).
+* Clock: insertion 2.847 ns, clock pin slew at typical 32.0 ps against the aim of 120 ps,
+  and the ``hclk`` synchronizer 17 and 25 um from its leaf buffer (run 64).
+* Placed timing before the tree is +0.169 ns. The slow model's minimum period (7.626 ns)
+  and sign-off's setup slack (+0.460 ns) lie 86 ps apart, traced to the hand-off
+  parasitics on one long lane path (run record Release 3.0).
+* Power on the workload is 139.7 mW, below release 2.1's 141.6 mW, with the breakdown by
+  group in the run record.
 * The Specification with its Interface and Arithmetic parts, the Integration notes and
   the Design review, including reviews of the clock tree as built (rows CT1 to CT8) and of
   the clock gates of release 2.0 (rows GC1 to GC8).
@@ -421,6 +470,9 @@ Closed for ``cire``
 * CI of both levels (``.ci/run`` in a clean clone with an empty ``HOME``) gave 26 passed
   and 0 failed, at ``20f2b12`` in 25 minutes, at ``825330e`` in 1,878 s beside a
   sign-off run, and at the release commit ``96ebfda`` of ``cire4`` in 1,809 s beside run 49.
+  From release 3.0 on, the steps that served only release 2.1 (its base layout, the
+  metal-only change and their equivalence and compliance) run in ``make release-2.1``
+  outside CI, and CI at ``ccc3a86`` gave 21 passed and 0 failed in 1,636 s beside run 64.
 * Equivalence of the synthesized and of the final netlist with the RTL, and coverage, run
   in CI.
 * The project's own checks pass (floorplan, flow gate, clock, scan enable timing,
@@ -501,30 +553,54 @@ Figures are from run 46 unless said otherwise.
 Open for ``cire``
 ~~~~~~~~~~~~~~~~~
 
+Figures are from run 64, release 3.0's sign-off of record, unless said otherwise.
+
 * The ``clk_core`` spread from the earliest early to the latest late arrival with derates
-  is 0.589 ns against 0.6 ns, 11 ps of margin. The ECO stage balances the gated branches
-  on the flow's own extraction, which reads the spread 0.06 ns narrower than the hand-off
-  parasitics on which the target is checked.
+  is 0.553 ns, inside the limit of 0.6 ns but over the plan's aim of 0.55 ns (50 ps of
+  margin). Run 59 read 0.538 ns with the same clock settings, before the spare output
+  keep-out changed the routes beside the spare clusters, so the spread moves by about
+  15 ps with the gated branches' detailed routes. Narrower gate balance windows (runs 62
+  and 63) gave 0.565 ns (run record Release 3.0 layout, section Gate balance window).
+* The clock group draws 42.8 mW on the workload against the aim of 40 mW (44.2 mW in
+  release 2.1). Smaller buffers behind the gates or at the leaves, ``cire4``'s method,
+  cost the insertion limit or the spread margin in three runs (runs 50, 52 to 54), so the
+  tree keeps release 2.1's buffer sets (5,666 ``sg13g2_buf_16`` and 1,108
+  ``sg13g2_buf_8``).
+* Global routing in the route stage leaves 67 gcell edges over the adjusted
+  capacity, where the plan asks for none, and detailed routing clears them with no
+  violation. Most lie where the rotator's selection logic for the work banks gathers in
+  the deconvolution channel, at the height of the gap between W2 and W3. Density caps
+  over that band (runs 55 and 56), routability-driven placement (run 57) and a lower
+  placement density (run 58, 49 edges but -0.284 ns placed) did not clear it.
+* The crossing wire from ``u_regs.error_flag`` to the ``hclk`` synchronizer runs about
+  0.5 mm, since the placer puts the register near the STATUS bits that it gathers and the
+  synchronizer beside its ``hclk`` leaf at the north edge. Release 2.1 had placed the two together (review row ER6). The path is
+  bounded at 8 ns and timed, but crosstalk on it was not analysed, and sign-off has no
+  noise check.
+* Chain 15 holds the 118 ``hclk`` flops alone, so the 16 chains are not all within one
+  flop of each other, though the 15 ``clk_core`` chains hold 1,400 or 1,401 flops. Mixing the
+  clocks in a chain would need a lockup latch and shift timing across both clocks.
 * A release run leaves the kit's extra DRC rules out at this size. They ran on release
-  2.1's layout as a run of their own (run 20, 2.4 hours).
+  3.0's layout as a run of their own (run 65).
 * The lanes' registers are not fenced beside their banks. The trial on the gated netlist
   cost 4 to 11% more wire for little insertion (run 16).
 * ``scan_en`` reaches the flops through a chain of small buffers rather than a tree. Its
-  change is timed and meets the test period with 18.1 ns to spare.
+  change is timed and met the test period with 18.1 ns to spare on release 2.1's layout
+  (24.9 ns of setup and 0.154 ns of hold to spare in run 64).
 * No ATPG was run, so the fault coverage of the scan chains is not known.
 * The exponent rules have known weaknesses (Arithmetic, section Error budget). A kernel
   with a zero quadrant gives a blank image, and a very light quadrant or a sharply falling
   ratio maximum costs precision.
-* At a release only the locked bench counts for mutants, and it never sets ERROR_ENABLE,
-  so run 22's draw has a sixth survivor, ``u_ahb.u_error_sync.q`` stuck at 1. The error
-  interrupt bench catches it in all five runs (run 22 record), and it counts in every
-  other sign-off run, where it was caught (run 21).
-* Five mutants survive. Two remove the asynchronous clear of a register that the first
-  clock edge of reset clears anyway (``valid_a`` of convolution lane 4, the sequencer's
-  ``issue_group``), and the reset run checks every port between clock edges, where
-  neither can be seen. The other three change nothing a legal input can show at the ports
-  (a bank write grant no kernel size reaches, an SRAM read enable during writes, a
-  kernel-wait flag the one-at-a-time bridge cannot expose).
+* Five mutants survive the draw of run 64, the same five as at release 2.1. Two remove
+  the asynchronous clear of a register that the first clock edge of reset clears anyway
+  (``valid_a`` of convolution lane 4, the sequencer's ``issue_group``), and the reset run
+  checks every port between clock edges, where neither can be seen. The other three
+  change nothing a legal input can show at the ports (a bank write grant no kernel size
+  reaches, an SRAM read enable during writes, a kernel-wait flag the one-at-a-time bridge
+  cannot expose).
+* At a release only the locked bench counts for mutants, and it never sets ERROR_ENABLE.
+  The error interrupt bench catches the mutants of the error interrupt's logic in every
+  other sign-off run.
 * The locked bench's ``+seed`` does not change the stimulus in the simulator (Tools,
   section Versions), so the two ``resets`` runs (seeds 6 and 11) are the same run there.
   The lockstep gives the simulator the seed itself. How sign-off's own bench run seeds it
@@ -535,46 +611,16 @@ Open for ``cire``
 * ``frame_saturation``, a 67-million-cycle bench run that saturates a pixel, lies outside
   the sign-off bench and the lockstep. ``make bench-long`` runs it, and ``make
   bench-irq-long`` runs the error interrupt's version of it.
-* Sign-off's RTL comparison rests 2,260 of its 77,730 compare points (partial products of
-  the convolution lanes) on 20,000 random cycles rather than a proof. The project's own
-  equivalence job in CI proves the final netlist against the RTL.
+* The error interrupt bench cannot set up a STATUS write and an error setting on one
+  ``clk_core`` edge, nor an IRQ write in the same ``hclk`` cycle as an error, from the
+  ports (review rows ER1, ER5). No run landed on the edge where the view of the error bits
+  may go either way.
 * Not checked on the hand-off views: the abstract was only read back, and no router has
   placed it or routed to it. Its antenna areas were not tried in a chip-level antenna
   run. The GDS holds no metal fill, and the kit's density rules were not run on the block
   (sign-off's density check is off). The chip fills the block's area.
 * The timing models have no arc for the asynchronous reset paths to the outputs that
   reset without a clock edge, so the chip does not time them.
-* Release 2.1's five new flops are spare flops outside the scan chains. Their 23 cells
-  carry 162 stuck-at faults that no scan test of the chains reaches, and the captures of
-  ``irq`` and ``ahb_hrdata[3:2]`` must be masked after a shift (Specification, section
-  Clocks, modes and resets, and Integration notes, section Test).
-* Release 2.1's error interrupt bench cannot set up a STATUS write and an error setting
-  on one ``clk_core`` edge, nor an IRQ write in the same ``hclk`` cycle as an error, from
-  the ports (review rows ER1, ER5). Its run ``frame_saturation`` (67 million cycles) lies
-  outside sign-off (``make bench-irq-long``). No run landed on the edge where the view of
-  the error bits may go either way.
-* Sign-off's ``equiv`` compares the changed layout with release 2.0's synthesized netlist
-  patched with the 2.1 synthesis' cones of the eight changed registers, not with a fresh
-  synthesis of the 2.1 RTL, whose restructured post-unit multipliers it could not decide
-  (run 19). The project's equivalence jobs prove the patched netlist and the changed
-  layout's netlist against the 2.1 RTL.
-* The setup arcs of the AHB-Lite address-phase inputs grew by up to 1.17 ns in release
-  2.1, since the IRQ read decode passes through spares 200 um away. They meet their
-  budget with more than 6.5 ns to spare.
-* The clock pin slew at the typical corner reads 141.4 ps against sign-off's 150 ps at
-  release 2.1's synchronizer, whose ``hclk`` leaf now runs 757 um into the deconvolution
-  channel (34.3 ps worst in release 2.0). A later change on that leaf has little room.
-* Crosstalk on the 60 changed nets, the crossing's first stage among them, was not
-  analysed, and sign-off has no noise check (review row ER6 kept that wire short).
-* Two spare flops of the north_deconvolution cluster have their output pins covered by
-  release 2.0's wiring and cannot be used by a metal-only change. The spares left in each
-  cluster are these:
-
-  ========================  =====  =======  ======  ======  ================
-  cluster                   inv_2  nand2_1  nor2_1  mux2_1  flops
-  ========================  =====  =======  ======  ======  ================
-  deconvolution_2           7      7        5       4       4
-  deconvolution_3           8      8        8       4       1
-  north_deconvolution       4      1        8       2       2 (both covered)
-  each of the other 19      8      8        8       4       4
-  ========================  =====  =======  ======  ======  ================
+* The spare check judges a pin reachable only by a Via1 on a Metal2 track whose Metal1
+  lies inside the pin, and it reads no Via1 cut spacing, Metal2 end-of-line or minimum
+  area, nor the SRAMs' Metal2. No metal-only change was tried on release 3.0's spares.

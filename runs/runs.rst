@@ -610,6 +610,51 @@ figures are in the records.
      - 67
      - 0
      - -
+   * - 64 cire 3.0 sign-off of record
+     - ``ccc3a86``
+     - clean checkout: ``make signoff`` with ``--record``, 12 passed, SIGNOFF PASS, 30 checks; spread 0.553 ns
+     - +0.460 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - 67
+     - 0
+     - 6.32, 70.9%
+   * - 65 cire 3.0 extra DRC rules
+     - ``ccc3a86``, run 64's GDS
+     - ``signoff run --only drc`` with the extra rules: not ended at this record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 66 cire 3.0 release run
+     - ``faa5888``
+     - ``signoff run --release``: SIGNOFF PASS, 31 checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 67 release 2.1 at the head
+     - ``ccc3a86``
+     - ``make release-2.1``: DEF ``5fcbbcff...``, run 21's, 11 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 68 cire4 at the head
+     - ``ccc3a86``
+     - ECO; DEF ``ced9ec3a...``, run 46's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
@@ -619,6 +664,6 @@ Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
 ``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``,
 ``31_cire4_clock_extraction.rst`` (runs 31 to 33), ``34_cire4_placement_and_routes.rst`` (runs 34 to 43), ``44_cire4_timing_model.rst`` (runs 44
-and 45), ``46_cire4_release.rst`` (runs 46 to 49), ``50_release_3_0_layout.rst`` (runs 50 to 63), and
+and 45), ``46_cire4_release.rst`` (runs 46 to 49), ``50_release_3_0_layout.rst`` (runs 50 to 63), ``64_release_3_0.rst`` (runs 64 to 68), and
 ``checks_seen_failing.rst`` for the project's own checks.
-``signoff.csv`` holds the figures of run 21's layout that sign-off's record check compares.
+``signoff.csv`` holds the figures of run 64's layout (``cire``) and run 46's (``cire4``) that sign-off's record check compares.

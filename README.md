@@ -7,55 +7,60 @@ goes on in the other. The result leaves on a 64-bit valid/ready link, and a 32-b
 AHB-Lite slave on its own clock sets it up. The block is one flat level on IHP SG13G2 at
 125 MHz, with 13 single-port SRAMs from the kit.
 
-The same RTL builds two levels. `cire` has eight lanes and is the block of release 2.1.
-`cire4` has four lanes for a lower-cost camera, and its top `cire4` wraps `cire` at
-LANES = 4. It is the block of release 1.0 of `cire4`.
+The same RTL builds two levels. `cire` has eight lanes and is the block of release 3.0,
+laid out from the RTL on release 2.1's outline and pins. `cire4` has four lanes for a
+lower-cost camera, and its top `cire4` wraps `cire` at LANES = 4. It is the block of
+release 1.0 of `cire4`.
 
 | level | lanes | top | state |
 |---|---|---|---|
-| `cire` | 8 | `cire` | release 2.1, signed off (runs 21, 22), and again at the two-level RTL (run 24) |
+| `cire` | 8 | `cire` | release 3.0, signed off (run 64), release run SIGNOFF PASS (run 66) |
 | `cire4` | 4 | `cire4`, the block at LANES = 4 | release 1.0 of `cire4`, signed off (run 46), release run SIGNOFF PASS (run 48) |
 
-<img src="doc/layout.png" width="640" alt="routed cire: placed cells by unit, SRAM columns, the clk_core trunk and the spares of release 2.1">
+<img src="doc/layout.png" width="640" alt="routed cire of release 3.0: placed cells by unit, SRAM columns and the clk_core trunk">
 
-The routed block of release 2.1 (`make picture` on the layout of run 21): placed cells
+The routed block of release 3.0 (`make picture` on the layout of run 64): placed cells
 coloured by unit, the frame columns A0/B0 to A3/B3 of the two rasterizer slices, the work
-banks W0 to W3 and the kernel RAM K of the deconvolution slice, the `clk_core` trunk and
-spines from the southwest corner, and in magenta the 23 spare cells of the metal-only
-change with the nets on their pins.
+banks W0 to W3 and the kernel RAM K of the deconvolution slice, and the `clk_core` trunk
+and spines from the southwest corner.
 
 ## Targets of `cire`
 
-Release 2.1 adds an error interrupt (IRQ bits 2 and 3) to release 2.0 by a change in the
-metal and via layers only. The figures are from run 21, in which `make signoff` with
-`--record` in a clean checkout of commit `7a35cb8` built release 2.0's layout from its
-commit, made the change and gave SIGNOFF PASS with the locked limits and the outline goal,
-and every project script passed. Run 17 gives release 2.0's figures, and where the two
-differ both are given. At the two-level RTL (commit `e9fccad`) sign-off passes again with
-every figure of run 21 (run 24), and at the release commit of `cire4` (`96ebfda`) it gives
-SIGNOFF PASS with 32 checks, release 2.1's DEF (sha256 `5fcbbcff...`) and every figure of run 21 (run 49). Releases, further figures and the history are in `doc/releases.rst`.
+In a clean checkout of commit `ccc3a86`, `SIGNOFF_FLAGS=--record make signoff` built the
+block from RTL to GDS, ran the whole sign-off of `signoff/cire.toml` with the locked
+limits and the outline goal, wrote and checked the hand-off views and ran every project
+check (run 64). Every figure below is from that run unless its row says otherwise. Release
+3.0 is the block of commit `ccc3a86`; the commit that records run 64 adds its rows of
+`runs/signoff.csv` and changes no input of the build.
+Release 2.1's figures (run 21) and the history are in `doc/releases.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, three modes and corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.492 ns (func, slow), +5.875 ns (shift, capture; +6.034 in run 17) | 21, sign-off `slack` |
-| hold, three modes and corners | met | +0.095 ns (fast), +0.341 ns (slow) | 21, sign-off `slack` |
-| event link input delay | 3.2 ns | constrained as given, met | 21, sign-off `sdc`, `slack` |
-| image link output delay | 4.0 ns | constrained as given, met | 21, sign-off `sdc`, `slack` |
-| AHB-Lite input and output delay | 9 ns | constrained as given, met | 21, sign-off `sdc`, `slack` |
-| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.826 ns (slow, hand-off parasitics) | 21, `make check-clock` |
-| `clk_core` skew, SRAM clock pins included | at most 0.6 ns | 0.296 ns, 0.589 ns with derates | 21, `make check-clock` |
-| clock pin slew at typical | at most 150 ps (sign-off) | 141.4 ps (34.3 ps in run 17) | 21, sign-off `clocks` |
-| static IR drop | at most 3% per rail | 0.33% on the worse rail | 21, sign-off `ir` |
-| clock trunk segments below Metal4 | 0 | 0 (2,121 trunk nets) | 21, `make check-compliance` |
-| block shapes on reserved Metal5 tracks | 0 | 0 | 21, `make check-compliance` |
-| unpadded cells of five or more signal pins | 0 | 0 | 21, `make check-compliance` |
-| outline | 1.4:1, 61% at the start, fixed at freeze | 3,007.20 x 2,155.44 um, 71.0% routed | 21, sign-off `goals` |
-| metal-only change | release 2.0's base layers, placement, pins and outline kept | 0 cells changed, 60 nets routed again, only Metal1 to Metal4 and Via1 to Via3 differ | 21, sign-off `frozen`, `make mask-layers` |
-| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | 21, bench `+test=workload` |
-| Richardson-Lucy pass at K = 15 | about 116,000 cycles at 8 lanes | 115,472 cycles | 21, bench `+test=k15` |
-| size | about 105,000 instances (estimate), at most 115,000 synthesized for release 2.0 | 110,096 synthesized, 140,071 placed | 17, kept in 21 |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean, 0 markers in the 862 extra rules | 21, sign-off `drc`, `lvs`; 20 |
-| power on the workload | at most 170 mW, clock and sequential below release 1.1's | 141.6 mW (clock 44.2 mW, sequential 45.5 mW) | 21, sign-off `power` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 12 of 12 steps | 64 |
+| setup, three modes and corners, 5% OCV, extracted | met at 125 MHz (test modes 20 MHz) | +0.460 ns (func, slow), +5.901 ns (shift, capture) | 64, sign-off `slack` |
+| hold, three modes and corners | met | +0.109 ns (fast), +0.332 ns (slow) | 64, sign-off `slack` |
+| event link input delay | 3.2 ns | constrained as given, met | 64, sign-off `sdc`, `slack` |
+| image link output delay | 4.0 ns | constrained as given, met | 64, sign-off `sdc`, `slack` |
+| AHB-Lite input and output delay | 9 ns | constrained as given, met | 64, sign-off `sdc`, `slack` |
+| `clk_core` insertion from the southwest entry | at most 3.0 ns | 2.847 ns (slow, hand-off parasitics) | 64, `make check-clock` |
+| `clk_core` skew, SRAM clock pins included | at most 0.6 ns, with 50 ps of margin | skew 0.260 ns, 0.553 ns with derates: limit met, margin 47 ps (open) | 64, `make check-clock` |
+| clock pin slew at typical | at most 150 ps (sign-off), aim 120 ps | 32.0 ps | 64, sign-off `clocks` |
+| static IR drop | at most 3% per rail | 0.30% on the worse rail | 64, sign-off `ir` |
+| clock trunk segments below Metal4 | 0 | 0 (2,082 trunk nets) | 64, `make check-compliance` |
+| block shapes on reserved Metal5 tracks | 0 | 0 | 64, `make check-compliance` |
+| unpadded cells of five or more signal pins | 0 | 0 | 64, `make check-compliance` |
+| outline and pins | release 2.1's (3,007.20 x 2,155.44 um, 292 pins) | equal, 292 of 292 pins | 64, sign-off `goals`, `make check-abstract` |
+| scan | every flop in a chain, chains within one flop | 21,126 flops in 16 chains; 15 `clk_core` chains of 1,400 or 1,401, chain 15 holds the 118 `hclk` flops (open) | 64, `make handoff` scan shift |
+| spare cells | about 0.5%, every pin reachable | 704 usable, 0 covered | 64, `make check-spares` |
+| placed timing before the clock tree | about 5% of the period | +0.169 ns | 64, placement stage |
+| global-route overflow at the route stage | none | 67 gcell edges, cleared by detailed routing (open) | 64, route stage |
+| slow timing model, `clk_core` minimum period | against sign-off's slow setup | 7.626 ns; sign-off's +0.460 ns gives 7.540 ns, 86 ps apart, from the hand-off parasitics on a long lane path | 64, `make handoff` |
+| throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | 64, bench `+test=workload` |
+| Richardson-Lucy pass at K = 15 | about 116,000 cycles at 8 lanes | 115,472 cycles | 64, bench `+test=k15` |
+| size | about 105,000 instances (estimate) | 110,138 synthesized, 139,867 placed, 70.9% routed | 64, sign-off `size` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS clean; extra rules: run 65 had not ended at this commit (open) | 64, sign-off `drc`, `lvs`; 65 |
+| function checks | bench, coverage, mutants, faults, lockstep | 16 bench items, lines 99.9%, branches 98.4%, mutants 28 of 30 (control 17 of 20), faults 7 of 7, lockstep equal | 64, sign-off; CI |
+| power on the workload | at most 141.6 mW (release 2.1); clock group aim 40 mW | 139.7 mW: clock 42.8 (open), sequential 45.2, combinational 14.5, SRAM 37.1 | 64, sign-off `power` |
 
 ## Targets of `cire4`
 
@@ -94,18 +99,25 @@ script of `make LEVEL=cire4 picture` on its final DEF).
 The full lists of closed and open items of both levels, each with its figures and reason,
 are in `doc/releases.rst`, section Status.
 
-* `cire` closed: release 2.1's error interrupt, reviewed before its RTL and made as a
-  metal-only change of 23 spare cells and 60 nets, with its own bench, faults and lockstep.
-* Closed: CI of both levels (26 of 26 steps), and at `cire` the project's own checks,
-  each seen to fail on a bad input.
-* `cire` open: the `clk_core` spread keeps only 11 ps of margin, and the clock pin slew
-  at release 2.1's synchronizer leaves little room on its leaf.
-* `cire` open: no ATPG was run, and release 2.1's five new flops lie outside the chains.
-* `cire` open: five mutants survive, crosstalk on the changed nets was not analysed, and
-  the abstract was not tried in a chip-level router or antenna run.
+* `cire` closed: release 3.0 built from RTL in every layer on release 2.1's outline and
+  pins, with sign-off's equivalence against a fresh synthesis; every flop in a scan chain
+  and no capture masks; spare outputs kept clear for a metal-only change (0 covered);
+  the `hclk` synchronizer beside its leaf; power below release 2.1's.
+* `cire` closed: release 2.1 still builds from its commit (`make release-2.1`, run 67).
+* Closed: CI of both levels (21 of 21 steps), and the project's own checks, each seen to
+  fail on a bad input.
+* `cire` open: the `clk_core` spread with derates keeps 47 ps of margin against the plan's
+  50 ps, the clock group draws 42.8 mW against the aim of 40 mW, and 67 gcell edges are
+  over capacity at the route stage (run record Release 3.0 layout).
+* `cire` open: the `hclk` chain is shorter than the 15 `clk_core` chains, the crossing
+  wire from `u_regs.error_flag` to its synchronizer runs about 0.5 mm, no ATPG was run,
+  five mutants survive, and the abstract was not tried in a chip-level router or antenna
+  run.
 * `cire4` closed: one RTL and one bench source for LANES in {4, 8}, the `clk_core` spread
   margin, placed timing and the slow timing model (runs 44 to 46), the error interrupt
-  faults, the hand-off views, the extra DRC rules (0 markers, run 47) and the release run (SIGNOFF PASS, 31 checks, run 48).
+  faults, the hand-off views, the extra DRC rules (0 markers, run 47) and the release run
+  (SIGNOFF PASS, 31 checks, run 48). Its layout is unchanged at the head (DEF
+  `ced9ec3a...` rebuilt at `ccc3a86`, run 68).
 * `cire4` open: 102 gcell edges over capacity at the route stage, the trunk repair's
   dependence on the router, the clock buffers' power, two surviving mutants, and no ATPG.
 
@@ -119,31 +131,29 @@ It runs the steps of the two levels side by side. For each level it runs sign-of
 function checks with mutants and coverage, the error interrupt and table benches,
 synthesis, `signoff run --early` on the netlist and on the placed DEF, the flow from RTL at
 full size through the ECO stage, the floorplan check, the flow gate and the equivalence of
-the last netlist. For `cire` it also runs the faults of `tests/faults`, the lockstep
-against release 2.0, the release 2.0 base layout from its commit, the metal-only change,
-the equivalence of the patched synthesized netlist and of the changed layout's netlist
-with the RTL, and the compliance report of the change. The lockstep and the base layout
-need the history of a full clone. CI ends with a count of passed and failed steps.
+the last netlist. For `cire` it also runs the faults of `tests/faults` and the lockstep
+against release 2.0's RTL, which needs the history of a full clone. CI ends with a count of
+passed and failed steps.
 
-A clean clone of the release commit `96ebfda` ran `.ci/run` with an empty `HOME` in
-1,809 s (30 minutes) while `make signoff` for `cire` ran beside it: 26 passed, 0 failed.
-Alone, CI took 1,517 s at `20f2b12`. The later commits change documents and run records
-only.
+A clean clone of commit `ccc3a86` ran `.ci/run` with an empty `HOME` in 1,636 s
+(27 minutes) while run 64's `make signoff` ran beside it: 21 passed, 0 failed. The later
+commits change documents, run records and `runs/signoff.csv` only.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the whole sign-off and
 every project check, and builds the hand-off views. `make LEVEL=cire4 signoff` does the
-same for the four-lane level, with its power breakdown. `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. The released block is built as `make base` (release 2.0's routed
-layout from commit `ef2e364`, checked against the DEF that run 18 signed off), then
-`make metal` (the change of `flow/metal_change.tcl`, spliced by `scripts/splice_def.py`).
+same for the four-lane level. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+
+Release 2.1 stays buildable from its commit: `make release-2.1` clones the repository at
+`96ebfda`, runs that commit's `make final` (release 2.0's layout from its own commit, then
+the metal-only change) and checks the routed DEF against run 21's. It needs a full clone
+and runs outside CI (run 67).
 
 Other targets are `make final` (GDS and DEF), `make layout` (the flow from RTL),
-`make handoff`, `make mask-layers`, `make check-metal-paths`, the `check-*` targets for
-the project's own checks, `make clock-stages`, `make power-sources`,
-`make power-breakdown`, `make picture`, `make bench-irq`, `make bench-irq-long`,
-`make bench-tables`, `make bench-lockstep` and `make bench-long`. `build/` holds every
-result and is rebuilt from committed files, and a stage is redone when its inputs'
-content changes.
+`make handoff`, the `check-*` targets for the project's own checks, `make clock-stages`,
+`make power-sources`, `make power-breakdown`, `make picture`, `make congestion-picture`,
+`make bench-irq`, `make bench-irq-long`, `make bench-tables`, `make bench-lockstep` and
+`make bench-long`. `build/` holds every result and is rebuilt from committed files, and a
+stage is redone when its inputs' content changes.
 
 Needed on the machine are the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools (`tools/README.rst` gives their versions and the
@@ -157,10 +167,10 @@ IHP SG13G2 kit at `$PDK_ROOT` and the open flow's IHP platform files at `$FLOW_H
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `cire4.sv` is the four-lane top |
 | `designs/` | the design description of `cire4` (`design.json` is `cire`'s) |
-| `tb/`, `tests/` | locked testbench and cases, error interrupt, table, frame maximum, four-state and scan shift benches, port trace, faults of the 2.1 RTL, open-item list (`tb/pending`) |
+| `tb/`, `tests/` | locked testbench and cases, error interrupt, table, frame maximum, four-state and scan shift benches, port trace, faults of the error interrupt, release 2.1's abstract pins, open-item list (`tb/pending`) |
 | `model/` | reference model and case generator |
 | `constraints/` | the SDC for synthesis, layout and the three sign-off modes |
-| `flow/` | layout stages (rules, floorplan, grid, placement, clock tree, routing, ECO), settings of each level (`settings.tcl`, `settings_cire4.tcl`), pin tables, the metal-only change of release 2.1 and its register list |
+| `flow/` | layout stages (rules, floorplan, grid, placement, clock tree, routing, ECO), shared settings (`settings.tcl`) and each level's own (`settings_cire.tcl`, `settings_cire4.tcl`), pin tables, spare cells and scan |
 | `scripts/` | the project's own checks, view writers, GDS merge, picture, CI steps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, grid feed points |
