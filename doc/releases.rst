@@ -112,8 +112,10 @@ limits and their outline goal unchanged. Commit ``faa5888`` adds the run's rows 
   builds the block from RTL to GDS, runs the whole sign-off and every project check and
   writes and checks the hand-off views. Sign-off gave SIGNOFF PASS with 30 checks, and 12
   of 12 steps passed. The routed DEF has sha256 ``5d7a4ac4...``.
-* Run 65 runs the kit's extra DRC rules on run 64's layout. It had not ended when this
-  was written, so the extra rules are open for release 3.0.
+* Run 65 ran the kit's extra DRC rules on run 64's layout. The main decks and five of
+  the six extra decks found no marker; the extra 0 deck reached sign-off's time-out of
+  180 minutes, since the run's configuration copy left out ``patience = 3``, so ``drc``
+  failed and the extra rules are open for release 3.0.
 * Run 66 ran ``signoff run signoff/cire.toml --release`` in the same checkout at
   ``faa5888`` and gave SIGNOFF PASS with 31 checks.
 * Run 67 rebuilt release 2.1 at the head (``make release-2.1``), and run 68 rebuilt
@@ -580,8 +582,12 @@ Figures are from run 64, release 3.0's sign-off of record, unless said otherwise
 * Chain 15 holds the 118 ``hclk`` flops alone, so the 16 chains are not all within one
   flop of each other, though the 15 ``clk_core`` chains hold 1,400 or 1,401 flops. Mixing the
   clocks in a chain would need a lockup latch and shift timing across both clocks.
-* A release run leaves the kit's extra DRC rules out at this size. They ran on release
-  3.0's layout as a run of their own (run 65).
+* A release run leaves the kit's extra DRC rules out at this size, and they are not yet
+  signed off for release 3.0. Run 65 found no marker in the main decks and in extra
+  decks 1 to 5, but the extra 0 deck (seal ring, implants, contacts, wells, devices,
+  pads, active and gate fill) stopped at sign-off's 180-minute time-out: its
+  configuration copy left out ``patience = 3``, and every deck ran 1.3 to 1.9 times as
+  long as on release 2.1 (run 20), so that deck needs about four hours.
 * The lanes' registers are not fenced beside their banks. The trial on the gated netlist
   cost 4 to 11% more wire for little insertion (run 16).
 * ``scan_en`` reaches the flops through a chain of small buffers rather than a tree. Its

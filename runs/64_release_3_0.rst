@@ -107,9 +107,46 @@ Other runs
 ----------
 
 * Run 65: the kit's extra DRC rules on run 64's GDS, ``signoff run signoff/cire.toml
-  --only drc`` with ``[decks] extra_rules = true``, in a clone of ``ccc3a86`` holding run
-  64's DEF, GDS and netlist. The main decks (front end, back end, wells) and four of the six extra decks had ended when this record was written; two extra decks were still running after 80 minutes, so its result is not yet recorded. A first attempt beside run 64 and CI ran out of
-  memory and was stopped.
+  --only drc --out build/signoff/extra`` with ``[decks] extra_rules = true`` set in a
+  clone of ``ccc3a86`` and not committed. The clone's ``make final`` rebuilt run 64's
+  layout first (DEF sha256 ``5d7a4ac4...``, the same; GDS ``00ba706b...``). An earlier
+  attempt, beside run 64 and CI, ran out of memory and was stopped; this one ran from
+  19:27 to 22:47 on a replacement machine, beside CI for its first half hour. It ended
+  with an error:
+
+  .. code-block:: text
+
+     ERROR drc          2 of 3 items passed, 11940 s
+     SIGNOFF FAIL cire (not signed off): 0 passed; failed: drc; not run: ...
+
+  The ``gds`` items passed (0 shapes of the database missing from the GDS, 0 cells that
+  differ). The ``run`` item failed: the extra 0 deck (seal ring, implants, contacts,
+  wells, devices, pads, active and gate fill) had not finished after 180 minutes, which
+  is sign-off's time-out when the configuration sets no ``patience`` (its message adds
+  that ``patience = 3`` triples every time-out). Runs 09, 13 and 20
+  had set ``patience = 3`` in their copies, and this run's copy left it out. The other
+  eight decks ended, each report with no marker:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - deck
+       - markers
+       - time (run 20 on release 2.1)
+     * - main rules: front end, back end, wells
+       - 0, 0, 0
+       - 1,333 s, 1,251 s, 977 s (814, 748, 703)
+     * - extra 1 to 5
+       - 0 each
+       - 2,110 s, 3,288 s, 3,161 s, 9,596 s, 1,991 s (1,422, 1,894, 1,795, 5,174, 1,145)
+     * - extra 0
+       - not read
+       - stopped at 10,800 s (7,610)
+
+  Every deck took 1.3 to 1.9 times as long as in run 20, so the extra 0 deck needs about
+  four hours on this machine. The extra rules therefore stay open for release 3.0; the
+  next run sets ``patience = 3`` beside ``extra_rules = true`` and needs about five hours
+  with nothing else beside it.
 * Run 66: ``signoff run signoff/cire.toml --release`` in run 64's checkout, brought to the
   release commit ``faa5888`` (its build untouched): SIGNOFF PASS with 31 checks in 35
   minutes, the record check comparing all 20 figures with ``runs/signoff.csv``. The
@@ -124,6 +161,9 @@ Other runs
   release 1.0 is unchanged at the head.
 * CI: ``.ci/run`` in a clean clone of ``ccc3a86`` with an empty ``HOME``, beside run 64:
   21 passed, 0 failed, 1,636 s.
+* CI again: ``.ci/run`` in a clean clone of ``aa06e7e`` (the record commit, which changes
+  no input of the build) with an empty ``HOME``, on the replacement machine beside run 65,
+  its packages installed from nothing: 21 passed, 0 failed, 1,750 s.
 
 Not run: ATPG, a noise analysis of the crossing wire from ``u_regs.error_flag``, a
 metal-only change on the new spares, and the abstract in a chip-level router.

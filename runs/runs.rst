@@ -621,7 +621,7 @@ figures are in the records.
      - 6.32, 70.9%
    * - 65 cire 3.0 extra DRC rules
      - ``ccc3a86``, run 64's GDS
-     - ``signoff run --only drc`` with the extra rules: not ended at this record
+     - ``signoff run --only drc`` with the extra rules: FAIL, extra 0 deck stopped at the 180-minute time-out (no ``patience``); the other eight decks 0 markers
      - -
      - -
      - -
