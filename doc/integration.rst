@@ -431,8 +431,8 @@ fast     1.32 V, -40 C         1.32 V, -55 C        x 0.88       hold
      - checked
    * - ``cire.gds``
      - routed block with the kit's cells and SRAM layouts merged, no metal fill
-     - sign-off's DRC with the main rules, no marker, and LVS (run 21); the kit's extra
-       rules, no marker (run 20)
+     - sign-off's DRC with the main rules, no marker, and LVS (run 64); the kit's extra
+       rules, no marker (run 69)
    * - ``cire.lef``
      - abstract: outline, site, pins, merged obstructions on Metal1 to Metal4 and
        TopMetal1, Metal5 strips between the reserved tracks (about 200 KB)

@@ -115,13 +115,16 @@ limits and their outline goal unchanged. Commit ``faa5888`` adds the run's rows 
 * Run 65 ran the kit's extra DRC rules on run 64's layout. The main decks and five of
   the six extra decks found no marker; the extra 0 deck reached sign-off's time-out of
   180 minutes, since the run's configuration copy left out ``patience = 3``, so ``drc``
-  failed and the extra rules are open for release 3.0.
+  failed.
+* Run 69 ran them again with ``patience = 3``: ``drc`` passed 3 of 3 items in 14,019 s,
+  with no marker in any of the nine decks (862 rules). The extra rules are clean on
+  release 3.0's layout.
 * Run 66 ran ``signoff run signoff/cire.toml --release`` in the same checkout at
   ``faa5888`` and gave SIGNOFF PASS with 31 checks.
 * Run 67 rebuilt release 2.1 at the head (``make release-2.1``), and run 68 rebuilt
   ``cire4``'s layout at ``ccc3a86`` with run 46's DEF.
 
-The run records are Release 3.0 layout (runs 50 to 63) and Release 3.0 (runs 64 to 68).
+The run records are Release 3.0 layout (runs 50 to 63) and Release 3.0 (runs 64 to 69).
 Against release 2.1 the setup slack is +0.460 ns (+0.492), hold +0.109 ns at the fast
 corner (+0.095), the ``clk_core`` insertion 2.847 ns (2.826) and the spread with derates
 0.553 ns (0.589), the clock pin slew at typical 32.0 ps (141.4), and the power 139.7 mW
@@ -436,6 +439,10 @@ Closed for ``cire``
   parasitics on one long lane path (run record Release 3.0).
 * Power on the workload is 139.7 mW, below release 2.1's 141.6 mW, with the breakdown by
   group in the run record.
+* The kit's extra DRC rules on release 3.0's layout: no marker in all nine decks (862
+  rules) in run 69, a run of its own with ``patience = 3`` in the configuration copy. A
+  release run leaves these rules out at this size. Run 65 without patience had stopped
+  at sign-off's 180-minute time-out in the extra 0 deck, which needed 13,169 s in run 69.
 * The Specification with its Interface and Arithmetic parts, the Integration notes and
   the Design review, including reviews of the clock tree as built (rows CT1 to CT8) and of
   the clock gates of release 2.0 (rows GC1 to GC8).
@@ -582,12 +589,6 @@ Figures are from run 64, release 3.0's sign-off of record, unless said otherwise
 * Chain 15 holds the 118 ``hclk`` flops alone, so the 16 chains are not all within one
   flop of each other, though the 15 ``clk_core`` chains hold 1,400 or 1,401 flops. Mixing the
   clocks in a chain would need a lockup latch and shift timing across both clocks.
-* A release run leaves the kit's extra DRC rules out at this size, and they are not yet
-  signed off for release 3.0. Run 65 found no marker in the main decks and in extra
-  decks 1 to 5, but the extra 0 deck (seal ring, implants, contacts, wells, devices,
-  pads, active and gate fill) stopped at sign-off's 180-minute time-out: its
-  configuration copy left out ``patience = 3``, and every deck ran 1.3 to 1.9 times as
-  long as on release 2.1 (run 20), so that deck needs about four hours.
 * The lanes' registers are not fenced beside their banks. The trial on the gated netlist
   cost 4 to 11% more wire for little insertion (run 16).
 * ``scan_en`` reaches the flops through a chain of small buffers rather than a tree. Its

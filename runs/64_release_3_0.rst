@@ -1,4 +1,4 @@
-Release 3.0 (runs 64 to 68)
+Release 3.0 (runs 64 to 69)
 ===========================
 
 Run 64 is release 3.0's sign-off of record: in a clean clone of commit ``ccc3a86`` beside
@@ -144,9 +144,47 @@ Other runs
        - stopped at 10,800 s (7,610)
 
   Every deck took 1.3 to 1.9 times as long as in run 20, so the extra 0 deck needs about
-  four hours on this machine. The extra rules therefore stay open for release 3.0; the
-  next run sets ``patience = 3`` beside ``extra_rules = true`` and needs about five hours
-  with nothing else beside it.
+  four hours on this machine. Run 69 repeats this run with ``patience = 3``.
+* Run 69: the kit's extra DRC rules on run 64's GDS again, in the same clone of
+  ``ccc3a86`` (DEF sha256 ``5d7a4ac4...``, GDS ``00ba706b...``, as sign-off's report lists
+  its inputs), with ``patience = 3`` added at the top of the configuration copy beside
+  ``[decks] extra_rules = true``; neither line is committed. ``signoff run
+  signoff/cire.toml --only drc --out build/signoff/extra`` ran alone on the machine from
+  23:40 to 03:34 (UTC, 24 to 25 December), four decks at a time:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 14019 s
+             note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+             note: density was not checked
+     SIGNOFF PARTIAL cire (not signed off): 1 passed; not run: lock, design, ...
+
+  The ``gds`` items passed (0 shapes of the database missing from the GDS, 0 cells that
+  differ), and the ``deck`` item ran 862 KLayout rules. Each deck's report holds no
+  marker (items counted in each report database):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - deck
+       - markers
+       - time (run 65)
+     * - main rules: front end, back end, wells
+       - 0, 0, 0
+       - 1,628 s, 1,203 s, 1,307 s (1,333, 1,251, 977)
+     * - extra 1 to 5
+       - 0 each
+       - 1,954 s, 3,029 s, 2,852 s, 9,789 s, 1,832 s (2,110, 3,288, 3,161, 9,596, 1,991)
+     * - extra 0
+       - 0
+       - 13,169 s (stopped at 10,800)
+
+  The deck times are taken from the first line of each deck's log to the time its report
+  was written. The extra 0 deck needed 13,169 s, beyond the 180-minute time-out without
+  patience and inside the 540 minutes that ``patience = 3`` allows. With this run the
+  kit's extra DRC rules are clean on release 3.0's layout, no marker and no waiver. The
+  report's two notes stand as written: the decks do not look inside the kit's SRAM
+  macros, and density was not checked in this run.
 * Run 66: ``signoff run signoff/cire.toml --release`` in run 64's checkout, brought to the
   release commit ``faa5888`` (its build untouched): SIGNOFF PASS with 31 checks in 35
   minutes, the record check comparing all 20 figures with ``runs/signoff.csv``. The

@@ -132,7 +132,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 # of a block over 10,000 cells leaves them out as well, so they are run once on the closing
 # layout with this switch set to true and patience = 3 at the top of a copy of this file,
 # and recorded in runs/. Without patience the extra 0 deck stops at the 180-minute
-# time-out (run 65).
+# time-out (run 65); with it, that deck took 13,169 s and the whole check 14,019 s (run 69).
 [decks]
 extra_rules = false
 

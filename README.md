@@ -58,7 +58,7 @@ Release 2.1's figures (run 21) and the history are in `doc/releases.rst`.
 | throughput | one event per 8,192/LANES cycles | 1,024 cycles at 8 lanes | 64, bench `+test=workload` |
 | Richardson-Lucy pass at K = 15 | about 116,000 cycles at 8 lanes | 115,472 cycles | 64, bench `+test=k15` |
 | size | about 105,000 instances (estimate) | 110,138 synthesized, 139,867 placed, 70.9% routed | 64, sign-off `size` |
-| DRC, LVS | clean, no waiver | 0 markers, LVS clean; extra rules: 0 markers in 8 of 9 decks, the ninth (extra 0) stopped at sign-off's 180-minute time-out (open) | 64, sign-off `drc`, `lvs`; 65 |
+| DRC, LVS | clean, no waiver | 0 markers in the main rules, LVS clean; 0 markers in the extra rules (all nine decks, 862 rules) | 64, sign-off `drc`, `lvs`; 69 |
 | function checks | bench, coverage, mutants, faults, lockstep | 16 bench items, lines 99.9%, branches 98.4%, mutants 28 of 30 (control 17 of 20), faults 7 of 7, lockstep equal | 64, sign-off; CI |
 | power on the workload | at most 141.6 mW (release 2.1); clock group aim 40 mW | 139.7 mW: clock 42.8 (open), sequential 45.2, combinational 14.5, SRAM 37.1 | 64, sign-off `power` |
 
@@ -103,6 +103,9 @@ are in `doc/releases.rst`, section Status.
   pins, with sign-off's equivalence against a fresh synthesis; every flop in a scan chain
   and no capture masks; spare outputs kept clear for a metal-only change (0 covered);
   the `hclk` synchronizer beside its leaf; power below release 2.1's.
+* `cire` closed: the kit's extra DRC rules on release 3.0's layout, 0 markers in all nine
+  decks (run 69, with `patience = 3` in the configuration copy; run 65 without it had
+  stopped at sign-off's 180-minute time-out in the extra 0 deck).
 * `cire` closed: release 2.1 still builds from its commit (`make release-2.1`, run 67).
 * Closed: CI of both levels (21 of 21 steps), and the project's own checks, each seen to
   fail on a bad input.
@@ -113,11 +116,6 @@ are in `doc/releases.rst`, section Status.
   wire from `u_regs.error_flag` to its synchronizer runs about 0.5 mm, no ATPG was run,
   five mutants survive, and the abstract was not tried in a chip-level router or antenna
   run.
-* `cire` open: the kit's extra DRC rules on release 3.0's layout. Run 65 found no marker
-  in the main decks and in five of the six extra decks, but the extra 0 deck had not
-  ended when sign-off's time-out of 180 minutes stopped it, so the check failed and the
-  extra rules are not signed off. The run's configuration copy left out `patience = 3`,
-  which earlier extra-rule runs had set (run record Release 3.0, section Other runs).
 * `cire4` closed: one RTL and one bench source for LANES in {4, 8}, the `clk_core` spread
   margin, placed timing and the slow timing model (runs 44 to 46), the error interrupt
   faults, the hand-off views, the extra DRC rules (0 markers, run 47) and the release run
