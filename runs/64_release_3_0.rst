@@ -202,6 +202,12 @@ Other runs
 * CI again: ``.ci/run`` in a clean clone of ``aa06e7e`` (the record commit, which changes
   no input of the build) with an empty ``HOME``, on the replacement machine beside run 65,
   its packages installed from nothing: 21 passed, 0 failed, 1,750 s.
+* CI at ``f7e506e`` (the record of run 69, which changes no input of the build): ``.ci/run``
+  in a clean clone with an empty ``HOME``: 21 passed, 0 failed, about 1,520 s, alone on the
+  machine. A first attempt that also cleared every other variable of the environment
+  stopped at the benches, since the kit's SRAM models are found through ``PDK_ROOT``: 2
+  passed, 19 failed. It is not a CI run, which keeps the machine's environment and only
+  empties ``HOME``.
 
 Not run: ATPG, a noise analysis of the crossing wire from ``u_regs.error_flag``, a
 metal-only change on the new spares, and the abstract in a chip-level router.
