@@ -126,7 +126,7 @@ and kernel (taps ``h * 2^-16``, no saturation) and reports the largest differenc
 the two results, relative to the floating-point image's maximum. We aim at 1% over the
 interior of the image and 2% over the border band of width ``c``.
 
-The exponent rules miss that aim in three known cases, which the model shows:
+The model shows these cases that miss the aim:
 
 * A kernel whose centre tap and one quadrant are zero gives ``Qmin = 0``. The first ratio
   exponent is then about 16 bits too coarse, every first ratio is 0 and the result is
@@ -137,3 +137,13 @@ The exponent rules miss that aim in three known cases, which the model shows:
 * A sparse frame whose ratio maximum falls sharply between iterations keeps too coarse a
   ratio exponent for one iteration, since the rule for ``n > 1`` moves it by the previous
   maximum only. Three point events with ``K = 2`` give 2.4% interior error.
+* The pass-two shift ``v`` is set by the bound ``Me * Mr * S``. Once the largest ratio sits
+  at a pixel where the estimate has fallen far below the frame, often a pixel of a few
+  counts with an estimate of 0, the largest product ``me * D`` stays 4 to 9 bits below that
+  bound. The estimate's maximum then falls to a few hundred mantissa steps or fewer, and
+  rounding in the 16-bit mantissas builds up over the iterations. A camera frame of 25
+  cones under a 5x5 Gaussian kernel gives 1.2% interior error after five iterations, and
+  one of 21 cones gives 1.1% interior and 1.3% border error after 14 iterations (run 70).
+  In the first, the ratio maximum also more than doubles between iterations and seven
+  ratios saturate in iterations 2 to 4, since the rule for ``n > 1`` keeps one bit above
+  the previous maximum. The second has no saturation.

@@ -78,11 +78,11 @@ Resets
 * ``hresetn`` is the AHB-Lite bus reset and must be released on ``hclk``, like the
   master's. The slave takes it without a synchronizer, so that a transfer in the first
   cycle after release is served, and its release is timed against ``hclk``.
-* Each must be held low for at least 160 ns with both clocks running. They may be
-  asserted alone or together, in any order. What each does at the ports is in Interface,
-  section Resets.
-* ``evt_ready`` stays low for 512 ``clk_core`` cycles after the core reset ends, while both
-  frames are cleared.
+* Each must be held low for at least 8 ``hclk`` cycles and 20 ``clk_core`` cycles (160 ns
+  at the rated clocks) with both clocks running. They may be asserted alone or together,
+  in any order. What each does at the ports is in Interface, section Resets.
+* ``evt_ready`` rises within 516 ``clk_core`` cycles after the core reset ends, once both
+  frames are cleared (512 cycles).
 * In scan mode the reset pins drive the flops' resets directly (see Test).
 
 Test
@@ -706,8 +706,8 @@ one iteration at ``K`` = 15 (two passes)       about 1.86 ms            about 3.
 
 A result with ``N`` iterations takes ``N`` times the iteration, then at least 1,025
 cycles on the image link, as in ``cire``. The event period was measured as 2,048 cycles
-with ``evt_valid`` always high (run 46). After a core reset ``evt_ready`` stays low for the
-same 512 cycles while both frames are cleared.
+with ``evt_valid`` always high (run 46). After a core reset ``evt_ready`` rises within the
+same 516 cycles, once both frames are cleared.
 
 Instance names
 ~~~~~~~~~~~~~~

@@ -149,8 +149,9 @@ Image link
 
 A result is 1,025 beats: one header beat, then 1,024 pixel beats. A beat is taken in a
 cycle in which ``img_valid`` and ``img_ready`` are both high. ``img_data`` and
-``img_last`` hold while ``img_valid`` is high and ``img_ready`` is low. ``img_last`` is
-high on the final pixel beat only.
+``img_last`` hold while ``img_valid`` is high and ``img_ready`` is low, and ``img_valid``
+stays high until its beat is taken, except that a core reset ends the result. ``img_last``
+is high on the final pixel beat only.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -174,9 +175,12 @@ AHB-Lite slave
 --------------
 
 The slave takes 32-bit word accesses. Each core-side access crosses to ``clk_core`` and
-back, so it ends after several wait states (``ahb_hreadyout`` low in its data phase). The
-IRQ register lives in ``hclk`` and answers with no wait state, except that a read
-right after a write to it takes one, while the written value lands (bits 0 to 2 alike). An ERROR response takes
+back, so at the rated clocks it has 8 wait states (``ahb_hreadyout`` low in its data
+phase) before its response, or 10 for a kernel access that is not refused. One whose
+address phase ends on the first ``hclk`` edge after ``hresetn`` is released takes one
+more, and one that a core reset meets ends as Resets says. The IRQ register lives in
+``hclk`` and answers with no wait state, except that a read right after a write to it
+takes one, while the written value lands (bits 0 to 2 alike). An ERROR response takes
 two cycles, as the protocol asks. IDLE and BUSY transfers get an OKAY response with no
 wait state.
 
@@ -188,7 +192,8 @@ An access ends with ERROR when:
 * it reaches a core-side register while the core is in reset, as seen from ``hclk``
   (see Resets).
 
-A refused write has no effect. A read that ends with ERROR returns 0.
+An access that ends with ERROR has no effect and sets no STATUS flag, and a read that
+ends with ERROR returns 0.
 
 Register map
 ------------
@@ -265,7 +270,8 @@ ignored.
      - EVENT_COUNT
      - RO
      - 0
-     - events taken since reset (wraps at ``2^32``)
+     - events taken since reset (wraps at ``2^32``); counts a beat on the second
+       ``clk_core`` edge after it is taken
    * - ``0x030``
      - RESULT_COUNT
      - RO
@@ -374,8 +380,11 @@ them clears:
 
 * the view changes on the second or the third edge, never before the second and never
   after the third;
-* an IRQ read whose address phase ends on edge 2 or earlier returns the old ERROR, on
-  edge 4 or later the new one, and on edge 3 either;
+* an IRQ read with no wait state returns the old ERROR if its address phase ends on edge
+  2 or earlier, the new one on edge 4 or later, and either on edge 3;
+* an IRQ read right after an IRQ write, which takes a wait state, returns the old ERROR if
+  its address phase ends on edge 1 or earlier, the new one on edge 3 or later, and either
+  on edge 2;
 * ``irq`` follows on the third or the fourth edge.
 
 These bounds hold for a level that lasts at least three ``clk_core`` cycles. A bit that is
@@ -408,8 +417,8 @@ Sequence
 Events are counted into one frame while the other is closed, deconvolved and cleared.
 After reset frame A counts. The host writes the tables, the kernel and CONFIG, and then
 CLOSE. A CLOSE is accepted when ENGINE_BUSY and CLEARING are both 0 and CONFIG holds a
-non-zero ``K`` and iteration count. Otherwise it is refused, with a STATUS flag, and
-nothing changes.
+non-zero ``K`` and iteration count. Otherwise it is refused, with the STATUS flag of each
+condition that fails, and nothing changes.
 
 An accepted CLOSE does the following:
 
@@ -423,12 +432,15 @@ An accepted CLOSE does the following:
 #. The kernel sums are formed from the ``K`` x ``K`` taps then in the kernel RAM.
 #. The closed frame is deconvolved for the latched iteration count, then cleared.
 #. The result is sent on the image link. When its last beat is taken, RESULT_COUNT and
-   SAT_COUNT update and the IRQ pending bit sets.
-#. ENGINE_BUSY falls once the result is sent and the clear has finished.
+   SAT_COUNT update on the next ``clk_core`` edge, and the IRQ pending bit sets on the
+   fifth or sixth ``hclk`` edge after it.
+#. ENGINE_BUSY falls on the second ``clk_core`` edge after the last beat is taken. The
+   clear has finished by then.
 
 Counting never stops for a deconvolution. An event is rasterized in 8,192/LANES cycles,
 and events with ``evt_valid`` always high are taken every 8,192/LANES cycles: 1,024 in
-``cire`` and 2,048 in ``cire4``.
+``cire`` and 2,048 in ``cire4``. An event starts rasterization within 8,192/LANES cycles
+after its beat is taken, and it goes into the frame that counts then.
 
 Where requests meet
 -------------------
@@ -475,9 +487,9 @@ Resets
 
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously. ``core_rst_n`` may be
 released at any time, since the block synchronizes its release to ``clk_core``.
-``hresetn`` must be released on an ``hclk`` edge, as the AHB-Lite bus reset is. Each must be held low for at least 160 ns (8 ``hclk`` cycles,
-20 ``clk_core`` cycles) with both clocks running. Both may be asserted together or alone,
-in any order.
+``hresetn`` must be released on an ``hclk`` edge, as the AHB-Lite bus reset is. Each must
+be held low for at least 8 ``hclk`` cycles and 20 ``clk_core`` cycles (160 ns at the rated
+clocks) with both clocks running. Both may be asserted together or alone, in any order.
 
 Each domain sees the other's reset through a two-flop synchronizer, for assertion and
 release alike. While it sees the other domain in reset, it clears its end of the clock
@@ -496,21 +508,26 @@ and ``irq`` 0 in ``hresetn``.
      - All core state is cleared: frames, tables, CONFIG, STATUS, counters and the
        engine. A deconvolution or result in progress is dropped; the image link ends the
        result without ``img_last``. After release both frames are cleared (512 cycles,
-       CLEARING set), and ``evt_ready`` rises after that. An AHB access to a core-side
-       register that is waiting, or that starts while the ``hclk`` side sees the core in
-       reset, ends with ERROR. An access that starts within 4 ``hclk`` cycles after
-       release may end with ERROR or complete; if it completes, it has its full effect.
-       A kernel write that ends with ERROR this way may still have been written, since the
-       kernel RAM keeps its contents through the reset.
-       The IRQ register keeps its value and no result interrupt is raised. STATUS is
-       cleared, so IRQ reads return ERROR at 0 from the fourth ``hclk`` edge after the
-       assertion, and ``irq`` falls for the error by then.
+       CLEARING set), and CLEARING falls and ``evt_ready`` rises within 516 ``clk_core``
+       cycles of the release. An AHB access to a core-side register that is waiting when
+       the core reset is asserted ends within 6 ``hclk`` cycles of the assertion, with
+       ERROR unless the core answered it before the assertion, in which case it may end
+       OKAY. One that starts while the ``hclk`` side sees the core in reset ends with
+       ERROR. An access that starts within 4 ``hclk`` cycles after release may end with
+       ERROR or complete; if it completes, it has its full effect. A kernel write that
+       ends with ERROR this way may still have been written, since the kernel RAM keeps
+       its contents through the reset. The IRQ register keeps its value and no result
+       interrupt is raised. A result whose last beat was taken less than 4 ``hclk`` cycles
+       before the assertion may or may not raise its interrupt, and an earlier one raises
+       it. STATUS is cleared, so IRQ reads return ERROR at 0 from the fourth ``hclk`` edge
+       after the assertion, and ``irq`` falls for the error by then.
    * - ``hresetn`` alone
      - The AHB-Lite slave and the IRQ register (ERROR_ENABLE and the view of the error
        bits too) are cleared, and ``irq`` falls. STATUS keeps its bits. The core
        keeps counting and deconvolving. A write that was crossing when ``hresetn`` fell
-       has its full effect or none. A result whose last beat is taken while the core sees
-       ``hclk`` in reset raises no interrupt. The first access after release is served
-       normally.
+       has its full effect or none, and it lands in the core, if at all, within 6
+       ``clk_core`` cycles of the assertion. A result whose last beat is taken while the
+       core sees ``hclk`` in reset raises no interrupt. The first access after release is
+       served normally.
    * - both
      - as both rows above

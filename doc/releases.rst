@@ -597,7 +597,10 @@ Figures are from run 64, release 3.0's sign-off of record, unless said otherwise
 * No ATPG was run, so the fault coverage of the scan chains is not known.
 * The exponent rules have known weaknesses (Arithmetic, section Error budget). A kernel
   with a zero quadrant gives a blank image, and a very light quadrant or a sharply falling
-  ratio maximum costs precision.
+  ratio maximum costs precision. A largest ratio at a dim pixel costs precision too, more
+  so over many iterations: the pass-two shift, set by a bound, leaves the estimate a few
+  hundred mantissa steps, and two camera frames under 5x5 Gaussian kernels give 1.1 to
+  1.3% error (run 70).
 * Five mutants survive the draw of run 64, the same five as at release 2.1. Two remove
   the asynchronous clear of a register that the first clock edge of reset clears anyway
   (``valid_a`` of convolution lane 4, the sequencer's ``issue_group``), and the reset run

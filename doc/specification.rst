@@ -399,11 +399,13 @@ level two, so the level is always seen first. Nothing else crosses.
   reset clears it at its source, and after ``hresetn`` ERROR_ENABLE is 0 until a write
   that comes after the synchronizer has caught up.
 
-The minimum reset length in Interface, section Resets, comes from the slower clock. An
-asynchronous assertion must pass a two-flop synchronizer and be held at its output for
-at least one edge, which takes up to three ``hclk`` periods (60 ns). The four-flop toggle
-chains flush in four ``hclk`` periods (80 ns). The 160 ns minimum covers both with margin
-and is 20 ``clk_core`` cycles. What each reset alone does at the ports is given there too.
+The minimum reset length in Interface, section Resets, comes from the synchronizers on
+both sides. An asynchronous assertion must pass a two-flop synchronizer and be held at its
+output for at least one edge, which takes up to three periods of the receiving clock, and
+the four-flop toggle chains flush in four. The minimum of 8 ``hclk`` cycles and 20
+``clk_core`` cycles covers both in each domain with margin. It is counted in cycles of both
+clocks, since a clock below its rated frequency needs longer, and at the rated clocks both
+are 160 ns. What each reset alone does at the ports is given there too.
 
 Clock tree
 ~~~~~~~~~~

@@ -664,6 +664,15 @@ figures are in the records.
      - -
      - -
      - -
+   * - 70 documents: error budget cases and interface bounds
+     - ``7101b09``, RTL and benches
+     - no layout: the model on two camera frames, and the main bench's runs of both levels with a timing probe (24 of 24 BENCH PASS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``06_trunk_classes.rst``, ``07_trunk_stacks.rst``, ``08_clock_review.rst``,
@@ -673,6 +682,7 @@ Records: ``01_first_synthesis.rst`` to ``05_signoff_with_lock.rst``,
 ``23_cire4_first_synthesis.rst``, ``24_cire_signoff_at_new_rtl.rst``, ``25_cire4_first_full_pass.rst``,
 ``26_cire4_clock_spread.rst`` (runs 26, 27 and 30), ``28_cire4_signoff.rst``, ``29_cire4_frame_maximum_bench.rst``,
 ``31_cire4_clock_extraction.rst`` (runs 31 to 33), ``34_cire4_placement_and_routes.rst`` (runs 34 to 43), ``44_cire4_timing_model.rst`` (runs 44
-and 45), ``46_cire4_release.rst`` (runs 46 to 49), ``50_release_3_0_layout.rst`` (runs 50 to 63), ``64_release_3_0.rst`` (runs 64 to 69), and
+and 45), ``46_cire4_release.rst`` (runs 46 to 49), ``50_release_3_0_layout.rst`` (runs 50 to 63), ``64_release_3_0.rst`` (runs 64 to 69),
+``70_documents.rst`` with ``70_timing_probe.sv``, and
 ``checks_seen_failing.rst`` for the project's own checks.
 ``signoff.csv`` holds the figures of run 64's layout (``cire``) and run 46's (``cire4``) that sign-off's record check compares.

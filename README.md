@@ -116,6 +116,9 @@ are in `doc/releases.rst`, section Status.
   wire from `u_regs.error_flag` to its synchronizer runs about 0.5 mm, no ATPG was run,
   five mutants survive, and the abstract was not tried in a chip-level router or antenna
   run.
+* Open at both levels: the exponent rules miss the error aim in known cases, among them
+  two camera frames under 5x5 Gaussian kernels at 1.1 to 1.3%, because the pass-two shift
+  is set by a bound (Arithmetic, section Error budget; run 70).
 * `cire4` closed: one RTL and one bench source for LANES in {4, 8}, the `clk_core` spread
   margin, placed timing and the slow timing model (runs 44 to 46), the error interrupt
   faults, the hand-off views, the extra DRC rules (0 markers, run 47) and the release run
@@ -140,7 +143,8 @@ passed and failed steps.
 
 A clean clone of commit `ccc3a86` ran `.ci/run` with an empty `HOME` in 1,636 s
 (27 minutes) while run 64's `make signoff` ran beside it: 21 passed, 0 failed. The later
-commits change documents, run records and `runs/signoff.csv` only.
+commits change documents, run records, `runs/signoff.csv` and a model script that prints
+the error budget cases of run 70 only; none of them is a build input.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the whole sign-off and
 every project check, and builds the hand-off views. `make LEVEL=cire4 signoff` does the
