@@ -176,7 +176,7 @@ AHB-Lite slave
 
 The slave takes 32-bit word accesses. Each core-side access crosses to ``clk_core`` and
 back, so at the rated clocks it has 8 wait states (``ahb_hreadyout`` low in its data
-phase) before its response, or 10 for a kernel access that is not refused. One whose
+phase) before its response, or 9 or 10 for a kernel access that is not refused. One whose
 address phase ends on the first ``hclk`` edge after ``hresetn`` is released takes one
 more, and one that a core reset meets ends as Resets says. The IRQ register lives in
 ``hclk`` and answers with no wait state, except that a read right after a write to it
@@ -192,8 +192,8 @@ An access ends with ERROR when:
 * it reaches a core-side register while the core is in reset, as seen from ``hclk``
   (see Resets).
 
-An access that ends with ERROR has no effect and sets no STATUS flag, and a read that
-ends with ERROR returns 0.
+An access that ends with ERROR sets no STATUS flag and, except for a kernel write that a
+core reset ends (see Resets), has no effect. A read that ends with ERROR returns 0.
 
 Register map
 ------------

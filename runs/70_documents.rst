@@ -171,3 +171,22 @@ CI at this commit
 
 A clean clone of commit ``abce9c4``, which adds this record, ran ``.ci/run`` with an empty
 ``HOME`` (the machine's environment otherwise kept) in about 1,020 s: 21 passed, 0 failed.
+
+Correction to the first row
+---------------------------
+
+The reading of the RTL for the first row of the bounds table holds only while the two
+clocks keep their phase. From the ``clk_core`` edge on which the first request flop takes
+the toggle to the edge that sends the acknowledge, a served kernel access takes 10
+``clk_core`` cycles, 80 ns, which is exactly 4 ``hclk`` periods at the rated clocks. When
+the request toggle arrives just before a ``clk_core`` edge, the fourth ``hclk`` edge after
+the toggle comes just before the acknowledge leaves. If ``hclk`` runs a few picoseconds
+per period slower than 20 ns, that edge moves past the acknowledge during the access and
+takes it, one ``hclk`` edge earlier, so the access ends after 9 wait states. A
+synchronizer that resolves the near meeting late gives 10 again, and no phase gives
+fewer than 9 or more than 10. A register access takes 6 cycles, 2.4 ``hclk`` periods, so
+it never meets this. The probe's ``hclk`` runs 7 ps slow per period, so it could have
+shown 9 only for a toggle within 28 ps before a ``clk_core`` edge, and none of the
+served kernel accesses in its runs fell there. The Interface, section AHB-Lite slave,
+now gives 9 or 10 wait states for a kernel access that is not refused. This was read
+from the RTL and was not simulated here.
